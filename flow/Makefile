@@ -21,7 +21,7 @@ BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/ipt_bank/config.mk WORK_HOME=$(BANK)
 
 .PHONY: cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final \
 	bank-views bank-reports bank-scan bank-scan-broken bank-audit bank-check bank-ci \
-	clean-bank clean-bank-place clean-bank-cts clean-bank-route clean-bank-final
+	clean-bank clean-bank-floorplan clean-bank-place clean-bank-cts clean-bank-route clean-bank-final
 
 # Cell list
 cells: $(CELLS)/approved.txt
@@ -106,6 +106,9 @@ clean-bank:
 	rm -rf $(BANK)
 
 # Restart from a stage: make -C flow clean-bank-cts bank
+clean-bank-floorplan:
+	$(BANK_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+
 clean-bank-place:
 	$(BANK_ORFS) clean_place clean_cts clean_route clean_finish
 
@@ -121,3 +124,67 @@ clean-bank-final:
 # Top level
 top-%:
 	$(MAKE) --no-print-directory -C bled_ipt $* NUM_CORES=$(NUM_CORES)
+
+# Flat timing and clock report
+# Both read the Liberty lists of the bank's configuration, which hold every flavour in the
+# cell list and the SRAM's typical view.
+bank_config_value = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/ipt_bank/config.mk \
+	WORK_HOME=$(BANK) print-$(1) | sed -n 's/^$(1): //p')
+CORNER_LIBS_SS = $(call bank_config_value,SLOW_LIB_FILES)
+CORNER_LIBS_FF = $(call bank_config_value,FAST_LIB_FILES)
+CORNER_LIBS_TT = $(call bank_config_value,TYPICAL_LIB_FILES)
+CORNER_VIEW_SS = slow
+CORNER_VIEW_FF = fast
+CORNER_VIEW_TT = typical
+
+# Flat timing of the top with every bank's netlist and parasitics: make -C flow flat-timing.
+# FLAT_LEVEL=ipt_bank times the bank alone.
+FLAT_LEVEL ?= bled_ipt
+FLAT_BANK ?= $(BANK)
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF TT
+FLAT_THREADS ?= $(NUM_CORES)
+# Loaded drivers that a SPEF may leave without parasitics
+FLAT_UNANNOTATED_LIMIT ?= 0
+ifeq ($(FLAT_LEVEL),ipt_bank)
+FLAT_OUT ?= $(BUILD)/flat_timing/ipt_bank
+FLAT_SDC ?= $(PROJECT)/constraints/ipt_bank.sdc
+FLAT_DESIGN_SETTINGS = FLAT_DESIGN=ipt_bank FLAT_NETLISTS="$(FLAT_BANK)/final.v" \
+	FLAT_SPEF=$(FLAT_BANK)/final.spef
+else
+FLAT_OUT ?= $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(BUILD)/bled_ipt/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/bled_ipt/final.spef
+FLAT_SDC ?= $(PROJECT)/constraints/bled_ipt.sdc
+FLAT_DESIGN_SETTINGS = FLAT_DESIGN=bled_ipt FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_BANK)/final.v" \
+	FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK=ipt_bank FLAT_BLOCK_COUNT=8 FLAT_BLOCK_SPEF=$(FLAT_BANK)/final.spef
+endif
+
+flat-timing:
+	@$(FLAT_DESIGN_SETTINGS) FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(FLAT_OUT) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+		FLAT_THREADS=$(FLAT_THREADS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_NOTE="$(FLAT_NOTE)" \
+		$(foreach corner,$(FLAT_CORNERS),FLAT_LIBS_$(corner)="$(CORNER_LIBS_$(corner))") \
+		sta -no_init -no_splash -exit $(PROJECT)/scripts/flat_timing.tcl
+
+# Clock insertion, skew and tree slew of a routed level, one corner a session:
+# make -C flow clock-report LEVEL=ipt_bank
+LEVEL ?= ipt_bank
+CLOCK_DIR ?= $(BUILD)/$(LEVEL)
+CLOCK_OUT ?= $(CLOCK_DIR)
+CLOCK_SDC ?= $(PROJECT)/constraints/$(LEVEL).sdc
+# Shift mode holds the clock gates' test enable at 1, and OpenSTA then passes no edge through
+# ICGx1, so the tree is measured in func mode.
+CLOCK_MODE ?= func
+CLOCK_CORNERS ?= SS FF TT
+CLOCK_BANK_VIEWS ?= $(BANK)/views
+clock_view = $(if $(filter bled_ipt,$(LEVEL)),$(CLOCK_BANK_VIEWS)/ipt_bank_$(CORNER_VIEW_$(1)).lib)
+
+clock-report:
+	mkdir -p $(CLOCK_OUT)
+	@$(foreach corner,$(CLOCK_CORNERS),CLOCK_DESIGN=$(CLOCK_DIR)/final.odb CLOCK_SPEF=$(CLOCK_DIR)/final.spef \
+		CLOCK_SDC=$(CLOCK_SDC) CLOCK_MODE=$(CLOCK_MODE) CLOCK_CORNER=$(corner) \
+		CLOCK_LIBS="$(CORNER_LIBS_$(corner)) $(call clock_view,$(corner))" \
+		CLOCK_OUT=$(CLOCK_OUT)/clock_report_$(corner).txt \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT)/scripts/clock_report.tcl &&) true
+
+.PHONY: flat-timing clock-report

@@ -1,11 +1,14 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
-ipt_bank_place_1,0fad97d,place,-34.8,-674.6,,,,6863
+ipt_bank_place_1,0fad97d,place,-34.8,-674.6,,,,2650
 ipt_bank_cts_1,0fad97d,cts,-150.0,-2006.6,-15.6,,,
 ipt_bank_cts_2,0fad97d,cts,-350.3,,,,,
 ipt_bank_cts_3,0fad97d,cts,-132.7,-1294.3,0.7,,,
-ipt_bank_place_2,0fad97d,place,-13.6,-19.2,,,,6993
+ipt_bank_place_2,0fad97d,place,-13.6,-19.2,,,,2780
 ipt_bank_cts_4,0fad97d,cts,-72.1,-1898.9,-7.2,,,
 ipt_bank_grt_1,0fad97d,grt,,,,2703,,
-ipt_bank_grt_2,61cfbfb,grt,-92.0,-436.6,-4.2,0,,7036
+ipt_bank_grt_2,61cfbfb,grt,-92.0,-436.6,-4.2,0,,2823
 bled_ipt_place_0,13772c9,place,-409.2,-232519.8,,16,,89239
 bled_ipt_place_1,61cfbfb,place,-9.2,-65.4,,203,,89624
+ipt_bank_route_1,61cfbfb,route,-111.9,-627.1,-0.4,0,14,2763
+ipt_bank_route_2,61cfbfb,final,-134.1,-368.2,-12.8,0,0,2795
+ipt_bank_signoff_1,61cfbfb,signoff,-145.8,,-7.0,0,0,2795

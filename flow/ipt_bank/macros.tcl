@@ -1,6 +1,9 @@
 # Macro columns
 # T0's three macros stack at the west core edge, mirrored (MY) so that their left-edge pins face
 # east. T1's three stack at the east core edge at R0, pins facing west. Word 0 sits at the south.
+# Stacked macros stand BANK_MACRO_GAP apart, a whole number of M4 tracks: abutted, the lowest
+# pin of the upper macro (48 nm above its edge) could not be reached without a spacing
+# violation against the macro below.
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -34,11 +37,11 @@ set east_x [expr {[$core xMax] / $dbu - $macro_width}]
 set y [expr {[$core yMin] / $dbu}]
 foreach name [lsort -dictionary $west] {
   place_macro -macro_name $name -location [list $west_x $y] -orientation MY
-  set y [expr {$y + $macro_height}]
+  set y [expr {$y + $macro_height + $::env(BANK_MACRO_GAP)}]
 }
 
 set y [expr {[$core yMin] / $dbu}]
 foreach name [lsort -dictionary $east] {
   place_macro -macro_name $name -location [list $east_x $y] -orientation R0
-  set y [expr {$y + $macro_height}]
+  set y [expr {$y + $macro_height + $::env(BANK_MACRO_GAP)}]
 }

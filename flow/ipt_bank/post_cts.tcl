@@ -1,4 +1,4 @@
-# Clock root and SRAM clock branch after the tree
+# Clock root, SRAM clock branch and gated branches after the tree
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
