@@ -17,10 +17,66 @@ input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.78]
+input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.69]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "req0_key*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "req0_bucket*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "req0_index*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "req1_key*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "req1_bucket*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "req1_index*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cmd_op*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cmd_key*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cmd_payload*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cfg_write"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "clear_start"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.76]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -44,3 +100,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[3]", "sts_data[10]", "sts_data[11]", "sts_data[12]", "sts_data[14]", "sts_data[15]"]
+reason = "result codes end at 7, the bank field is filled in by the top, and bits 15 and 14 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the configuration space is word addressed and ignores the byte address bits"

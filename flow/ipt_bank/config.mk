@@ -41,9 +41,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/ipt_bank/floorplan.tcl
 export BANK_UTILIZATION = 52
+export BANK_CORE_WIDTH = 82.296
 export BANK_T0_MACROS = u_table0_word*
 export BANK_T1_MACROS = u_table1_word*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ipt_bank/macros.tcl
+export BANK_MACRO_GAP = 0.192
 # The rows stop 5 um short of the macro columns. The SRAM pins and the words of each row, which
 # run between the three stacked macros to the decoders, need that channel: with 2 um, global
 # routing overflowed along the columns beside the middle macros.
@@ -69,10 +71,13 @@ export IO_PLACER_V = M3 M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/ipt_bank/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/ipt_bank/post_cts.tcl
-# An input has 0 ps of hold budget and 93 ps of setup budget at SS to a port register behind a
-# clock gate, and a BUFx2 hold buffer costs 40 ps at SS for 17 ps at FF. A margin of 10 ps put
-# two of them on each such input and broke setup, while 5 ps needs one.
-export HOLD_SLACK_MARGIN = 5
+# An input has 0 ps of hold budget and about 110 ps of setup budget at SS to a port register
+# behind a clock gate, and a BUFx2 hold buffer costs 40 ps at SS for 17 ps at FF. The last hold
+# repair runs on global-route parasitics, and 5 ps there left -7 ps at FF after routing.
+export HOLD_SLACK_MARGIN = 15
+# The scan-enable tree to the clock gates came out 15 ps over the 320 ps slew limit after
+# routing, where it had been repaired on global-route parasitics.
+export SLEW_MARGIN = 10
 
 # Fill
 # The placer fills beside each cell with a filler of its own flavour. SLVT gets plain fillers

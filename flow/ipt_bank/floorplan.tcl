@@ -57,9 +57,18 @@ set macro_height [expr {[$macro_master getHeight] / $dbu}]
 set margin 2.16
 set halo $::env(MACRO_ROWS_HALO_X)
 set rows_area [expr {($cell_area + $scan_area) / ($::env(BANK_UTILIZATION) / 100.0)}]
-set core_height [expr {ceil(3 * $macro_height / $row_height - 1e-6) * $row_height}]
+set core_height [expr {ceil((3 * $macro_height + 2 * $::env(BANK_MACRO_GAP)) / $row_height - 1e-6) * $row_height}]
 set logic_width [expr {$rows_area / $core_height}]
 set core_width [expr {ceil(($logic_width + 2 * ($macro_width + $halo)) / $site_width - 1e-6) * $site_width}]
+
+# The top floorplan is drawn around a fixed bank outline, so a set width wins once it holds
+# the rows that the utilization asks for.
+if {[info exists ::env(BANK_CORE_WIDTH)] && $::env(BANK_CORE_WIDTH) ne ""} {
+  if {$::env(BANK_CORE_WIDTH) < $core_width - 1e-6} {
+    error [format "floorplan: BANK_CORE_WIDTH %.3f is under the %.3f um that the rows need" $::env(BANK_CORE_WIDTH) $core_width]
+  }
+  set core_width $::env(BANK_CORE_WIDTH)
+}
 
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]

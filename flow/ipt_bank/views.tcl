@@ -3,6 +3,7 @@
 # corners in one session every view got the slow clock-to-output, so each corner has its own.
 # The views keep the SDC's derates. The abstract LEF is written with the slow view.
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 

@@ -57,6 +57,8 @@ module ipt_bank
   logic                                    reset;
   logic [1:0]                              ram_select;
   logic [1:0]                              ram_write;
+  logic [1:0]                              read_pending;
+  logic [1:0]                              read_clk;
   logic [1:0][BUCKET_W-1:0]                ram_address;
   logic [ROW_W-1:0]                        ram_write_row;
   logic [1:0][ROW_W-1:0]                   ram_read_row;
@@ -183,11 +185,37 @@ module ipt_bank
     .access_index  (access_index)
   );
 
+  // Read registers
+  // A macro's output is undefined after a cycle without a read, so the read
+  // registers of a table load only in the cycle that follows one of its reads.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 2'b00;
+    end else begin
+      read_pending <= ram_select & ~ram_write;
+    end
+  end
+
+  ipt_clock_gate u_table0_read_gate (
+    .clk      (clk),
+    .enable   (read_pending[0]),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk[0])
+  );
+
+  ipt_clock_gate u_table1_read_gate (
+    .clk      (clk),
+    .enable   (read_pending[1]),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk[1])
+  );
+
   // table macros, T0 words 0 to 2 and T1 words 0 to 2
   ipt_sram u_table0_word0 (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
+    .read_clk  (read_clk[0]),
     .select    (ram_select[0]),
     .write     (ram_write[0]),
     .address   (ram_address[0]),
@@ -197,8 +225,7 @@ module ipt_bank
 
   ipt_sram u_table0_word1 (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
+    .read_clk  (read_clk[0]),
     .select    (ram_select[0]),
     .write     (ram_write[0]),
     .address   (ram_address[0]),
@@ -208,8 +235,7 @@ module ipt_bank
 
   ipt_sram u_table0_word2 (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
+    .read_clk  (read_clk[0]),
     .select    (ram_select[0]),
     .write     (ram_write[0]),
     .address   (ram_address[0]),
@@ -219,8 +245,7 @@ module ipt_bank
 
   ipt_sram u_table1_word0 (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
+    .read_clk  (read_clk[1]),
     .select    (ram_select[1]),
     .write     (ram_write[1]),
     .address   (ram_address[1]),
@@ -230,8 +255,7 @@ module ipt_bank
 
   ipt_sram u_table1_word1 (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
+    .read_clk  (read_clk[1]),
     .select    (ram_select[1]),
     .write     (ram_write[1]),
     .address   (ram_address[1]),
@@ -241,8 +265,7 @@ module ipt_bank
 
   ipt_sram u_table1_word2 (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
+    .read_clk  (read_clk[1]),
     .select    (ram_select[1]),
     .write     (ram_write[1]),
     .address   (ram_address[1]),
