@@ -30,14 +30,21 @@ bank:
 top-place:
 	$(MAKE) -C flow top-place NUM_CORES=$(NUM_CORES)
 
-# The top's flow is scripted to placement so far.
 top: bank
-	$(MAKE) -C flow top-place NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow top-handoff NUM_CORES=$(NUM_CORES)
 
-# Full sign-off of both levels from a clean checkout
+# Full sign-off of both levels from a clean checkout, with the project's own checks: scan
+# shift through every chain, clock insertion and skew at every corner, flat timing across the
+# hierarchy, the four-state reset simulation and the reorder-buffer sweep
 signoff: bank top
 	$(SIGNOFF) run signoff/ipt_bank.toml
 	$(SIGNOFF) run signoff/bled_ipt.toml
+	$(MAKE) -C flow bank-scan bank-scan-broken top-scan top-scan-broken NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow clock-report LEVEL=ipt_bank NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow clock-report LEVEL=bled_ipt NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow flat-timing NUM_CORES=$(NUM_CORES)
+	tests/four_state_reset/run.sh
+	tests/rob_sweep/run.sh
 
 ci:
 	.ci/run

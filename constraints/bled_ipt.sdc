@@ -1,12 +1,13 @@
 # bled_ipt constraints, in ps and fF
-# SIGNOFF_MODE selects func or shift. The flow runs without it, as func with the test pins left free.
+# SIGNOFF_MODE selects func or shift. The flow runs without it, as func with the test pins left free,
+# and the timing views are written in mode views, which is the flow's less the port drivers.
 
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } else {
     set sdc_mode flow
 }
-if {$sdc_mode ni {flow func shift}} {
+if {$sdc_mode ni {flow func shift views}} {
     error "bled_ipt.sdc: unknown mode $sdc_mode"
 }
 
@@ -35,10 +36,18 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Scan test bypasses the reset synchronizers.
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow leaves the test pins free so that shift paths get hold repair. Sign-off holds
+    # both constant in every mode, so the flow does not time the pins' own paths either.
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model counts a port's driving cell into every arc of a view, so the views
+# leave the ports undriven.
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Slew limit
@@ -85,11 +94,11 @@ set_output_delay {*}$mgmt -max 5000 $register_outputs
 set_output_delay {*}$mgmt -min 0 $register_outputs
 
 # Scan ports
-# Chains 0 to 38 run on clk and chain 39 on mgmt_clk. They get the lookup ports' budget on
+# Chains 0 to 39 run on clk and chain 40 on mgmt_clk. They get the lookup ports' budget on
 # clk and the register port's on mgmt_clk.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -97,10 +106,10 @@ set_input_delay {*}$core -max 400 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max 400 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$mgmt -max 5000 [get_ports {scan_in[39]}]
-set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$mgmt -max 5000 [get_ports {scan_out[39]}]
-set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$mgmt -max 5000 [get_ports {scan_in[40]}]
+set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$mgmt -max 5000 [get_ports {scan_out[40]}]
+set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[40]}]
 
 # Test controls
 # scan_en and test_mode come from the tester's own registers and reach every bank, so the

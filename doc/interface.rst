@@ -52,12 +52,12 @@ lookup port, default 14, accepted range 14 to 24).
      - Scan shift enable, also the test enable of the clock gates. Held at 0 in function.
    * - ``scan_in``
      - in
-     - 40
-     - Chain inputs. Bit 4b+c is chain c of bank b (bits 31:0), bits 38:32 are the top's
-       ``clk`` chains and bit 39 its ``mgmt_clk`` chain.
+     - 41
+     - Chain inputs. Bit 4b+c is chain c of bank b (bits 31:0), bits 39:32 are the top's
+       ``clk`` chains and bit 40 its ``mgmt_clk`` chain.
    * - ``scan_out``
      - out
-     - 40
+     - 41
      - Chain outputs, same numbering. Low in the RTL, connected when the chains are stitched.
 
 .. list-table:: Lookup port P (P = 0, 1), clock ``clk``

@@ -472,8 +472,8 @@ reaches a flop whose gate stays closed. The pass-through stages and the held req
 register crossing are not reset.
 
 Scan chains stay within one clock domain and within one level. Each bank has four chains of about
-900 flops, connected to ``scan_in`` and ``scan_out`` bits 4b to 4b+3. The top has seven ``clk``
-chains and one ``mgmt_clk`` chain. A lockup latch is placed wherever a chain passes between the
+900 flops, connected to ``scan_in`` and ``scan_out`` bits 4b to 4b+3. The top has eight ``clk``
+chains of about 950 flops and one ``mgmt_clk`` chain. A lockup latch is placed wherever a chain passes between the
 bank and top trees. Shift runs at 100 MHz on both clocks (Targets).
 
 The two domains meet only in the register handshake: the request level, the acknowledge level,
@@ -558,6 +558,13 @@ and wires, clock-to-output included.
 The port budgets count from the mean clock arrival at the port registers, which must lie within
 30 ps of it. Pass-through stage 1 sits within 25 um of the west pins and stage 2 within 25 um of
 the east pins, inside the end columns of about 22 um.
+
+The bank's constraints turn its share into port delays. An input arrives 760 ps after the mean
+clock, which leaves 135 ps for the wire and gate to its first flop once the 5% derate on the
+bank's 300 ps clock tree is paid. The four valid inputs (``req0_valid``, ``req1_valid``,
+``cmd_valid`` and ``cfg_valid``) open clock gates, whose clock pins sit about 160 ps ahead of the
+registers and need 70 ps of setup, so they arrive by 500 ps. The top drives each of them straight
+from a flop, which leaves it about 360 ps of wire. Outputs leave 690 ps for the top.
 
 Every path between the domains (request level, acknowledge level, held request data, held read
 data) is bounded by ``set_max_delay`` of 1.0 ns with ``-ignore_clock_latency`` and a false path for

@@ -16,12 +16,12 @@ BANK_VIEWS ?= $(BUILD)/ipt_bank/views
 # The platform sets DONT_USE_CELLS itself, so only the command line can replace it.
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(TOP) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
-	DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)"
+	DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)"
 
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: cells views synth synth-ci floorplan place report picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route final handoff scan scan-broken report picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -55,6 +55,48 @@ floorplan: synth
 place: floorplan
 	$(TOP_ORFS) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP)/scan_chains.txt
+
+cts: place
+	$(TOP_ORFS) cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.odb
+
+# Global route is judged on its own before detailed routing starts.
+grt: cts
+	$(TOP_ORFS) grt
+
+route: grt
+	$(TOP_ORFS) route
+
+final: route
+	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
+
+# Hand-off views, one corner a session
+handoff: final
+	mkdir -p $(TOP)/views
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_fast
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_typical
+	cp $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds $(TOP)/views/
+	cp $(PROJECT)/constraints/bled_ipt.sdc $(TOP)/views/
+
+# Scan shift through every chain of the final netlists, and once through a broken chain
+BANK := $(BUILD)/ipt_bank
+
+scan:
+	FLOW_HOME=$(FLOW_HOME) tclsh $(PROJECT)/tests/scan_shift/scan_shift.tcl -top $(TOP)/final.v \
+		$(TOP)/scan_chains.txt $(BANK)/final.v $(BANK)/scan_chains.txt $(TOP)/scan_shift
+
+scan-broken:
+	! FLOW_HOME=$(FLOW_HOME) tclsh $(PROJECT)/tests/scan_shift/scan_shift.tcl -top $(TOP)/final.v \
+		$(TOP)/scan_chains.txt $(BANK)/final.v $(BANK)/scan_chains.txt $(TOP)/scan_shift_broken -break
 
 # Slow-corner timing and area of the placed top, and its picture
 report:

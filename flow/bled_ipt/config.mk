@@ -42,6 +42,10 @@ export ADDITIONAL_LEFS = $(abspath $(BANK_VIEWS))/ipt_bank.lef
 export ADDITIONAL_LIBS = $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib
 BANK_SLOW_LIB := $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib
 BANK_FAST_LIB := $(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
+BANK_TYPICAL_LIB := $(abspath $(BANK_VIEWS))/ipt_bank_typical.lib
+export BANK_SLOW_VIEW = $(BANK_SLOW_LIB)
+BANK_GDS ?= $(abspath $(BANK_VIEWS)/../final.gds)
+export ADDITIONAL_GDS = $(BANK_GDS)
 endif
 
 # Corners
@@ -50,6 +54,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_TYPICAL_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/bled_ipt/set_rc.tcl
 
 # Synthesis
@@ -62,14 +67,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/bled_ipt/floorplan.tcl
 # The band utilization comes from the placed top's global route. At 45% (a 28 um band) it
-# left 1,542 overflows, nearly all horizontal in the band. At 35% (34.8 um) it left 16.
-export BAND_UTILIZATION = 35
+# left 1,542 overflows, nearly all horizontal in the band. At 35% (34.8 um) it left 16, but
+# with the final netlist and the taller bank the band came to 35.4 um and left 2,017, of which
+# 1,339 were horizontal in the band beside the two lookup front ends. At 25% it grows by 40%.
+export BAND_UTILIZATION = 25
 export FOOTPRINT_TCL = $(FLOW_DIR)/bled_ipt/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bled_ipt/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/bled_ipt/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/bled_ipt/bumps.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/bled_ipt/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -79,6 +87,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/channels.tcl
+# The pins are placed at floorplan, so the placer's first pass without pins does nothing here,
+# and the chains are stitched once channels.tcl has moved the pass-through stages.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/bled_ipt/scan_stitch.tcl
+export TOP_SCAN_CHAINS = 9
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 # A buffer that the resizer drops over a bank must reach the band or a channel.
@@ -86,9 +98,17 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {50 70}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/repair_place.tcl
 
 # Clock tree
+# CTS_BUF_LIST comes on make's command line from the cell list. The bank clock pins leave the
+# clock net for the tree builder and come back on a branch of their own, balanced against the
+# register tree, before timing repair.
+export PRE_CTS_TCL = $(FLOW_DIR)/bled_ipt/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(FLOW_DIR)/bled_ipt/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
+
+# Routing
+export SKIP_REPORT_METRICS = 1
 
 # Fill
 # The placer fills beside each cell with a filler of its own flavour. SLVT gets plain fillers

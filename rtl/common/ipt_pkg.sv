@@ -21,7 +21,7 @@ package ipt_pkg;
   localparam int HASH_ROWS = 19;
   localparam int BANK_MATRIX_ROWS = 16;
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 9;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int PASS_W = 576;
 

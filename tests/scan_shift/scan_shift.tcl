@@ -1,16 +1,32 @@
-# Scan shift simulation of the ipt_bank netlist on Icarus
+# Scan shift simulation of the ipt_bank or bled_ipt netlist on Icarus
 #
 # Usage: tclsh tests/scan_shift/scan_shift.tcl NETLIST CHAINS WORK_DIR [-break]
+#        tclsh tests/scan_shift/scan_shift.tcl -top NETLIST CHAINS BANK_NETLIST BANK_CHAINS WORK_DIR [-break]
 # CHAINS is the stitcher's scan_chains.txt. The cell models are written from the kit's SS
-# Liberty files under $FLOW_HOME. With -break, one flop in the middle of chain 1 has its SI
-# tied low, and the run must then fail. Exits 0 only when every chain shifts.
+# Liberty files under $FLOW_HOME. With -top, NETLIST is the top's and the banks' chains run
+# through BANK_NETLIST. With -break, one flop in the middle of the second chain of the netlist's
+# own level has its SI tied low, and the run must then fail. Exits 0 only when every chain shifts.
 
-if {[llength $argv] < 3} {
+set top [expr {[lindex $argv 0] eq "-top"}]
+if {$top} {
+    set argv [lrange $argv 1 end]
+    set fixed 5
+} else {
+    set fixed 3
+}
+if {[llength $argv] < $fixed} {
     puts stderr "usage: tclsh scan_shift.tcl NETLIST CHAINS WORK_DIR \[-break\]"
+    puts stderr "       tclsh scan_shift.tcl -top NETLIST CHAINS BANK_NETLIST BANK_CHAINS WORK_DIR \[-break\]"
     exit 2
 }
-lassign $argv netlist_file chain_file work_dir
-set break_chain [expr {"-break" in [lrange $argv 3 end]}]
+if {$top} {
+    lassign $argv netlist_file chain_file bank_netlist_file bank_chain_file work_dir
+} else {
+    lassign $argv netlist_file chain_file work_dir
+    set bank_netlist_file $netlist_file
+    set bank_chain_file $chain_file
+}
+set break_chain [expr {"-break" in [lrange $argv $fixed end]}]
 set here [file dirname [file normalize [info script]]]
 set project [file dirname [file dirname $here]]
 
@@ -28,39 +44,77 @@ proc read_text {path} {
     return $data
 }
 
-foreach path [list $netlist_file $chain_file] {
+foreach path [lsort -unique [list $netlist_file $chain_file $bank_netlist_file $bank_chain_file]] {
     if {![file readable $path]} { fail "cannot read $path" }
 }
 file mkdir $work_dir
 
 # Chains
-set chains {}
-set members {}
-foreach line [split [read_text $chain_file] \n] {
-    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain - - length]} {
-        dict set chains $chain $length
-        set current $chain
-    } elseif {[string trim $line] ne ""} {
-        dict lappend members $current [string trim $line]
+proc read_chains {chain_file} {
+    set chains {}
+    set members {}
+    foreach line [split [read_text $chain_file] \n] {
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain - - length]} {
+            dict set chains $chain $length
+            set current $chain
+        } elseif {[string trim $line] ne ""} {
+            dict lappend members $current [string trim $line]
+        }
     }
-}
-if {[dict size $chains] != 4} { fail "$chain_file lists [dict size $chains] chains, not 4" }
-set chained 0
-dict for {chain length} $chains {
-    if {[llength [dict get $members $chain]] != $length} {
-        fail "chain $chain has $length flops in its header and [llength [dict get $members $chain]] listed"
+    dict for {chain length} $chains {
+        if {[llength [dict get $members $chain]] != $length} {
+            fail "chain $chain has $length flops in its header and [llength [dict get $members $chain]] listed"
+        }
     }
-    incr chained $length
+    return [list $chains $members]
 }
 
-# Every scan flop of the netlist must be on a chain.
-set netlist [read_text $netlist_file]
-set flops [llength [regexp -all -inline {\mSDF[HL]x\d+_ASAP7_75t_[A-Z]+\s} $netlist]]
-if {$flops != $chained} { fail "the netlist has $flops scan flops and the chains $chained" }
+# Every scan flop of a netlist must be on a chain.
+proc check_count {netlist chains netlist_file} {
+    set chained 0
+    dict for {chain length} $chains {
+        incr chained $length
+    }
+    set flops [llength [regexp -all -inline {\mSDF[HL]x\d+_ASAP7_75t_[A-Z]+\s} $netlist]]
+    if {$flops != $chained} { fail "$netlist_file has $flops scan flops and the chains $chained" }
+}
+
+lassign [read_chains $bank_chain_file] bank_chains bank_members
+if {[dict keys $bank_chains] ne {0 1 2 3}} { fail "$bank_chain_file lists chains {[dict keys $bank_chains]}, not 0 to 3" }
+set bank_netlist [read_text $bank_netlist_file]
+check_count $bank_netlist $bank_chains $bank_netlist_file
+
+# The top's chains follow the banks' on the scan ports.
+if {$top} {
+    set netlist [read_text $netlist_file]
+    set banks [llength [regexp -all -inline -line {^\s*ipt_bank\s+\S+\s*\(} $netlist]]
+    if {![regexp {input\s+\[(\d+):0\]\s+scan_in\s*;} $netlist -> msb]} { fail "$netlist_file has no scan_in bus" }
+    lassign [read_chains $chain_file] own_chains members
+    set first [expr {$banks * 4}]
+    set expected {}
+    for {set chain $first} {$chain <= $msb} {incr chain} {
+        lappend expected $chain
+    }
+    if {$banks == 0 || [dict keys $own_chains] ne $expected} {
+        fail "$chain_file lists chains {[dict keys $own_chains]}, the netlist's $banks banks leave {$expected}"
+    }
+    check_count $netlist $own_chains $netlist_file
+    set chains {}
+    for {set chain 0} {$chain < $first} {incr chain} {
+        dict set chains $chain [dict get $bank_chains [expr {$chain % 4}]]
+    }
+    set chains [dict merge $chains $own_chains]
+    set victim_chain [expr {$first + 1}]
+} else {
+    set netlist $bank_netlist
+    set chains $bank_chains
+    set members $bank_members
+    set victim_chain 1
+}
 
 # Broken chain
 if {$break_chain} {
-    set victim [lindex [dict get $members 1] [expr {[dict get $chains 1] / 2}]]
+    set victim [lindex [dict get $members $victim_chain] [expr {[dict get $chains $victim_chain] / 2}]]
     set victim [string map [list "\\\[" "\[" "\\\]" "\]"] $victim]
     set start [string first "\\$victim " $netlist]
     if {$start < 0} {
@@ -82,8 +136,10 @@ if {$break_chain} {
 # Flops and latches get a 1 ns clock-to-output, so that a flop behind a longer buffer chain of
 # the zero-delay clock tree still samples its neighbour's old state.
 set masters {}
-foreach {- master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $netlist] {
-    dict set masters $master 1
+foreach text [lsort -unique [list $netlist $bank_netlist]] {
+    foreach {- master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $text] {
+        dict set masters $master 1
+    }
 }
 set libraries {}
 foreach path [lsort [glob -nocomplain $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*]] {
@@ -171,9 +227,16 @@ close $channel
 
 # Simulation
 set simulation [file join $work_dir scan_shift.vvp]
-set sources [list $model_file $netlist_file [file join $project tb models fakeram_256x64.sv] \
-                  [file join $here scan_shift_tb.sv]]
-if {[catch {exec iverilog -g2012 -o $simulation -s scan_shift_tb {*}$sources 2>@1} message]} {
+set sources [list $model_file $netlist_file [file join $project tb models fakeram_256x64.sv]]
+if {$top} {
+    lappend sources $bank_netlist_file [file join $project rtl common ipt_pkg.sv] \
+        [file join $here scan_shift_top_tb.sv]
+    set bench scan_shift_top_tb
+} else {
+    lappend sources [file join $here scan_shift_tb.sv]
+    set bench scan_shift_tb
+}
+if {[catch {exec iverilog -g2012 -o $simulation -s $bench {*}$sources 2>@1} message]} {
     fail "iverilog: [string range $message 0 2000]"
 }
 set arguments {}
@@ -187,8 +250,8 @@ puts $output
 
 set passed [llength [regexp -all -inline -line {^PASS: chain} $output]]
 set failed [llength [regexp -all -inline -line {^FAIL:} $output]]
-if {$passed + $failed != 4} {
-    incr failed [expr {4 - $passed - $failed}]
+if {$passed + $failed != [dict size $chains]} {
+    incr failed [expr {[dict size $chains] - $passed - $failed}]
 }
 puts "scan_shift: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
