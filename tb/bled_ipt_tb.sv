@@ -13,8 +13,11 @@ module bled_ipt_tb;
   real period_ns = 1.0;
   logic clk = 0;
   logic mgmt_clk = 0;
-  logic rst_n = 0;
-  logic mgmt_rst_n = 0;
+  // The resets start high and each run drives them low at time 0. A reset that
+  // is low from the start has no falling edge, and the synchronizers would keep
+  // their random start state until the first clock edge.
+  logic rst_n = 1;
+  logic mgmt_rst_n = 1;
   logic test_mode = 0;
   logic scan_en = 0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
@@ -197,6 +200,7 @@ module bled_ipt_tb;
   // statistics
   longint cycle = 0;
   longint accepted_lookups [2] = '{0, 0};
+  longint lookups_since_reset [2] = '{0, 0};
   longint answered_lookups [2] = '{0, 0};
   longint accepted_updates = 0;
   int observed_hits [BANKS] = '{default: 0};
@@ -378,6 +382,8 @@ module bled_ipt_tb;
       observed_hits[b] = 0;
       observed_answers[b] = 0;
     end
+    lookups_since_reset[0] = 0;
+    lookups_since_reset[1] = 0;
     model.reset();
     for (int r = 0; r < HASH_ROWS; r++) begin
       rows[r] = hash_row_reset(r);
@@ -486,6 +492,7 @@ module bled_ipt_tb;
 
     lookup_taken[port] = 1;
     accepted_lookups[port]++;
+    lookups_since_reset[port]++;
     expected = new();
     expected.request = lk_req_data[port];
     expected.accepted = cycle;

@@ -76,9 +76,9 @@
   endtask
 
   // Chain of three moves: E goes to T0[a] and pushes V0 to T1[c], which
-  // pushes V1 to T0[d] slot 1, which pushes V2 to the empty T1[e]. The keys
-  // are appended to the list, E last.
-  task automatic build_chain(int bank, ref key_t keys [$]);
+  // pushes V1 to T0[d] slot 1, which pushes V2 to the empty T1[e]. The set-up
+  // inserts all keys but E, and appends them to the list, E last.
+  task automatic chain_setup(int bank, ref key_t keys [$]);
     int a;
     int b;
     int c;
@@ -103,8 +103,19 @@
       keys.push_back(chain[i]);
     end
     keys.push_back(key_at(bank, a, b));
+  endtask
+
+  task automatic build_chain(int bank, ref key_t keys [$]);
+    key_t chain [$];
+    key_t key;
+    chain_setup(bank, chain);
+    key = chain.pop_back();
     lookup_list(chain, 4);
-    insert_expect(keys[$], random_payload(), RES_INSERTED, 3, "chain of three moves");
+    insert_expect(key, random_payload(), RES_INSERTED, 3, "chain of three moves");
+    foreach (chain[i]) begin
+      keys.push_back(chain[i]);
+    end
+    keys.push_back(key);
   endtask
 
   // Start a 32-move insert in a bank whose bucket pair already cycles and
@@ -234,11 +245,13 @@
     int taken_bank;
     int mismatches;
     int port;
+    int first_open [2];
     bit issued [2][$];
 
     start = traces[0].accepted.size() > 0 ? traces[0].accepted[0] : traces[1].accepted[0];
     left = 0;
     for (int p = 0; p < 2; p++) begin
+      first_open[p] = 0;
       if (traces[p].accepted.size() > 0 && traces[p].accepted[0] < start) begin
         start = traces[p].accepted[0];
       end
@@ -254,11 +267,11 @@
       for (int turn = 0; turn < 2; turn++) begin
         port = ((c + parity) % 2 == 0) ? turn : 1 - turn;
         pick[port] = -1;
-        foreach (traces[port].accepted[i]) begin
+        for (int i = first_open[port]; i < traces[port].accepted.size() && pick[port] < 0; i++) begin
           if (traces[port].accepted[i] + pick_delay > c) begin
             break;
           end
-          if (pick[port] < 0 && !issued[port][i] && traces[port].bank[i] != taken_bank) begin
+          if (!issued[port][i] && traces[port].bank[i] != taken_bank) begin
             pick[port] = i;
           end
         end
@@ -267,6 +280,9 @@
           issue[port][pick[port]] = c;
           taken_bank = traces[port].bank[pick[port]];
           left--;
+          while (first_open[port] < issued[port].size() && issued[port][first_open[port]]) begin
+            first_open[port]++;
+          end
         end
       end
     end
@@ -351,24 +367,25 @@
     lookup_mode = '{0, 0};
     drain(2000, "contended stream");
 
-    // then both ports crowded onto two banks, so entries wait and pass each other
-    lookup_pool0.delete();
-    lookup_pool1.delete();
-    foreach (present_keys[i]) begin
-      bank = bank_of(present_keys[i]);
-      if (bank == 2 || bank == 5) begin
-        lookup_pool0.push_back(present_keys[i]);
-      end
-      if (bank == 5 || bank == 6) begin
-        lookup_pool1.push_back(present_keys[i]);
-      end
-    end
-    for (int i = 0; i < 16; i++) begin
-      lookup_pool0.push_back(present_keys[i]);
-    end
+    // Then both ports crowded onto one shared bank and one bank of their own,
+    // so entries wait and pass each other. The shared bank goes round all
+    // eight, because each port keeps a fallback pick for every bank.
     lookup_offer_pct = '{100, 100};
-    lookup_mode = '{2, 2};
-    clk_cycles(800);
+    for (int shared = 0; shared < BANKS; shared++) begin
+      lookup_pool0.delete();
+      lookup_pool1.delete();
+      foreach (present_keys[i]) begin
+        bank = bank_of(present_keys[i]);
+        if (bank == shared || bank == (shared + 3) % BANKS) begin
+          lookup_pool0.push_back(present_keys[i]);
+        end
+        if (bank == shared || bank == (shared + 5) % BANKS) begin
+          lookup_pool1.push_back(present_keys[i]);
+        end
+      end
+      lookup_mode = '{2, 2};
+      clk_cycles(250);
+    end
     lookup_mode = '{0, 0};
     drain(2000, "crowded stream");
     trace_on = 0;
@@ -519,8 +536,12 @@
     lookup_list(cycle_keys, 2);
     drain(2000, "lookups after the second refusal");
 
-    // refused: no valid snapshot
+    // refused: no valid snapshot, whose data registers read 0 although they
+    // still hold the last entry taken
     release_expect(bank, 1, "release without a snapshot");
+    for (int i = 0; i < 3; i++) begin
+      check_reg(bank_address(bank, BANK_HL_DATA0 + 8'(4 * i)), '1, "snapshot data while invalid");
+    end
     check_log(bank, "after the refusals");
 
     // FAIL_LOG_FULL once all eight entries are homeless
@@ -623,7 +644,11 @@
     int bit_b;
     int rows_t0 [BANKS];
     int rows_t1 [BANKS];
-    int spare_t0 [BANKS];
+    int last_decoder [BANKS];
+    int entry;
+    int position;
+    logic [31:0] value;
+    ecc_result_t decoded;
     key_t bank_keys [BANKS][$];
 
     power_up();
@@ -713,42 +738,64 @@
     lookup_both(k2, 2);
     drain(2000, "lookups of a T1 uncorrectable slot");
 
-    // Every slot position of every bank: a single-bit error in the data and
-    // then in the check bits of each of four keys that share a T0 and a T1
-    // bucket, then a double-bit error in a fresh row. The banks work in
-    // parallel.
+    // Every bank: four keys share a T0 and a T1 bucket and fill their four
+    // slots, so that each key is read by its own one of the slot decoders.
     for (int b = 0; b < BANKS; b++) begin
       rows_t0[b] = empty_bucket(b, 0);
       rows_t1[b] = empty_bucket(b, 1);
-      spare_t0[b] = empty_bucket(b, 0);
-    end
-    for (int position = 0; position < 9; position++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (position == 4) begin
-          rows_t0[b] = empty_bucket(b, 0);
-          rows_t1[b] = empty_bucket(b, 1);
-        end
-        if (position < 4) begin
-          inject(b, position / 2, position % 2, random_below(SLOT_DATA_W), 0, 0);
-          bank_keys[b].push_back(key_at(b, rows_t0[b], rows_t1[b]));
-        end else if (position < 8) begin
-          // the same four positions with an error in the check bits
-          inject(b, (position - 4) / 2, position % 2, SLOT_DATA_W + random_below(CHECK_W), 0, 0);
-          bank_keys[b].push_back(key_at(b, rows_t0[b], rows_t1[b]));
-        end else begin
-          bit_a = random_below(SLOT_W);
-          bit_b = (bit_a + 1 + random_below(SLOT_W - 1)) % SLOT_W;
-          inject(b, 0, random_below(2), bit_a, bit_b, 1);
-          bank_keys[b].push_back(key_at(b, spare_t0[b], empty_bucket(b, 1)));
-        end
+      for (int d = 0; d < 4; d++) begin
+        bank_keys[b].push_back(key_at(b, rows_t0[b], rows_t1[b]));
         push_update(OP_INSERT, bank_keys[b][$], random_payload());
       end
-      drain(4000, "per-bank injection");
-      for (int b = 0; b < BANKS; b++) begin
-        lookup_both(bank_keys[b][$]);
-      end
-      drain(4000, "lookups of per-bank injections");
     end
+    drain(4000, "keys for the slot decoders");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int d = 0; d < 4; d++) begin
+        decoded = ecc_decode(model.slot_code(b, d / 2, d < 2 ? rows_t0[b] : rows_t1[b], d % 2));
+        check(decoded.data[SLOT_VALID] && decoded.data[SLOT_KEY_LSB +: KEY_W] == bank_keys[b][d],
+              $sformatf("construction: bank %0d key %0d is not in table %0d slot %0d", b, d, d / 2, d % 2));
+      end
+    end
+
+    // A single-bit error in every bit of every slot of every bank. A round
+    // arms one error per bank and rewrites the key in that slot with it, and
+    // the next round looks the key up before the bank writes again, so that
+    // lookups and rewrites never overlap in one bank and the error counters
+    // stay exact. The error is set through bit a or through bit b, with bit a
+    // at 96 or above, so that each selector flips every bit in two of the
+    // four slots.
+    for (int round = 0; round <= 4 * SLOT_W; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (round > 0) begin
+          lookup_both(bank_keys[b][last_decoder[b]]);
+        end
+        if (round < 4 * SLOT_W) begin
+          entry = (round + 97 * b) % (4 * SLOT_W);
+          last_decoder[b] = entry / SLOT_W;
+          position = entry % SLOT_W;
+          value = 32'h8000_0000 | (32'(last_decoder[b] / 2) << 17) | (32'(last_decoder[b] % 2) << 16);
+          if ((position + last_decoder[b]) % 2 == 0) begin
+            value = value | (32'(random_below(128)) << 8) | 32'(position);
+          end else begin
+            value = value | 32'h8000 | (32'(position) << 8) | 32'(SLOT_W + random_below(128 - SLOT_W));
+          end
+          write_reg(bank_address(b, BANK_ERR_INJ), value);
+          push_update(OP_INSERT, bank_keys[b][last_decoder[b]], random_payload());
+        end
+      end
+    end
+    drain(4000, "single-bit error sweep");
+    check_counters("after the single-bit error sweep");
+
+    // a double-bit error in a fresh row of every bank
+    for (int b = 0; b < BANKS; b++) begin
+      bit_a = random_below(SLOT_W);
+      bit_b = (bit_a + 1 + random_below(SLOT_W - 1)) % SLOT_W;
+      inject(b, 0, random_below(2), bit_a, bit_b, 1);
+      bank_keys[b].push_back(key_at(b, empty_bucket(b, 0), empty_bucket(b, 1)));
+      push_update(OP_INSERT, bank_keys[b][$], random_payload());
+    end
+    drain(4000, "double-bit errors in every bank");
     for (int b = 0; b < BANKS; b++) begin
       lookup_list(bank_keys[b]);
     end
@@ -889,9 +936,9 @@
     check_reg(REG_STATUS, 32'h30f, "enabled again");
     wait_ports_ready();
 
-    // Every bank: a bucket pair that cycles, five homeless entries, lookups
-    // of all of them, and a release through the snapshot that leaves the
-    // others. The engines work in parallel.
+    // Every bank: a bucket pair that cycles until all eight log entries are
+    // homeless, lookups of all of them, and an insert that finds the log full.
+    // The engines work in parallel.
     for (int b = 0; b < BANKS; b++) begin
       cycle_x[b] = empty_bucket(b, 0);
       cycle_y[b] = empty_bucket(b, 1);
@@ -901,27 +948,34 @@
       end
     end
     drain(20000, "cycle set-up in every bank");
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < LOG_ENTRIES; round++) begin
       for (int b = 0; b < BANKS; b++) begin
         cycle_keys[b].push_back(key_at(b, cycle_x[b], cycle_y[b]));
         push_update(OP_INSERT, cycle_keys[b][$], random_payload());
       end
       drain(20000, "homeless entries in every bank");
     end
+    added.delete();
     for (int b = 0; b < BANKS; b++) begin
-      check(homeless_total(b) == 5, $sformatf("construction: bank %0d has %0d homeless entries, not 5", b,
-                                              homeless_total(b)));
+      check(homeless_total(b) == LOG_ENTRIES, $sformatf("construction: bank %0d has %0d homeless entries, not %0d",
+                                                        b, homeless_total(b), LOG_ENTRIES));
+      added.push_back(key_at(b, empty_bucket(b, 0), empty_bucket(b, 1)));
+      push_update(OP_INSERT, added[$], random_payload());
       lookup_list(cycle_keys[b]);
-      check_log(b, "with five homeless entries");
+      check_log(b, "with a full log");
     end
+    lookup_list(added);
     drain(20000, "lookups of homeless entries");
-    // the highest homeless entry first, then another one
-    for (int b = 0; b < BANKS; b++) begin
-      for (int turn = 0; turn < 2; turn++) begin
+
+    // Releases through the snapshot, each of which must leave every other
+    // entry. The highest entry goes first, the next long insert takes it
+    // again, and then another entry goes while it is back.
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int b = 0; b < BANKS; b++) begin
         read_reg(bank_address(b, BANK_STATUS), data);
         entry = -1;
         for (int e = 0; e < LOG_ENTRIES; e++) begin
-          if (data[e] && (turn == 0 || entry < 0 || random_below(2) == 0)) begin
+          if (data[e] && (turn == 0 || entry < 0 || (e < LOG_ENTRIES - 1 && random_below(2) == 0))) begin
             entry = e;
           end
         end
@@ -929,10 +983,28 @@
         check(valid, $sformatf("bank %0d: snapshot of homeless entry %0d not valid", b, entry));
         release_expect(b, 0, "release in every bank");
         check_log(b, "after a release");
+        lookup_list(cycle_keys[b]);
       end
-      lookup_list(cycle_keys[b]);
+      drain(20000, "lookups after the releases");
+      if (turn == 0) begin
+        for (int b = 0; b < BANKS; b++) begin
+          cycle_keys[b].push_back(key_at(b, cycle_x[b], cycle_y[b]));
+          push_update(OP_INSERT, cycle_keys[b][$], random_payload());
+        end
+        drain(20000, "refill of the released entries");
+        for (int b = 0; b < BANKS; b++) begin
+          check_log(b, "after the refill");
+        end
+      end
     end
-    drain(20000, "lookups after the releases");
+
+    // two deletes of homeless keys per bank leave room for the long inserts below
+    for (int i = 0; i < 2; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        push_update(OP_DELETE, find_homeless(cycle_keys[b]), '0);
+      end
+      drain(20000, "deletes of homeless keys");
+    end
 
     // BANK_STATUS shows the engine busy while long inserts run
     for (int b = 0; b < BANKS; b++) begin
@@ -1133,9 +1205,11 @@
     wait_status(32'h8, 32'h8, 400, "idle");
     check_reg(REG_STATUS, '1, "disabled and idle");
 
-    // a new random matrix, read back and broadcast; the top half of HASH_HI
-    // reads 0
-    for (int r = 0; r < HASH_ROWS; r++) begin
+    // A new random matrix, read back and broadcast, with the top half of
+    // HASH_HI reading 0. The rows go from the highest down, so a write that
+    // also lands on a higher row is overwritten too late and shows in the
+    // read-back of every row of every bank's copy.
+    for (int r = HASH_ROWS - 1; r >= 0; r--) begin
       rows[r] = random_key();
       write_reg(hash_address(r, 0), rows[r][31:0]);
       write_reg(hash_address(r, 1), {$urandom(), rows[r][47:32]});
@@ -1145,9 +1219,9 @@
       check_reg(hash_address(r, 1), '1, "HASH_HI");
     end
     for (int b = 0; b < BANKS; b++) begin
-      row = (b + 5) % BANK_MATRIX_ROWS;
-      check_reg(bank_address(b, BANK_MAT_BASE + 8'(8 * row)), '1, "MAT_LO broadcast");
-      check_reg(bank_address(b, BANK_MAT_BASE + 8'(8 * row + 4)), '1, "MAT_HI broadcast");
+      for (int i = 0; i < 2 * BANK_MATRIX_ROWS; i++) begin
+        check_reg(bank_address(b, BANK_MAT_BASE + 8'(4 * i)), '1, "MAT broadcast");
+      end
     end
     check_reg(REG_STATUS, '1, "clear needed");
 
@@ -1632,7 +1706,151 @@
     clk_cycles(500);
     traffic_off();
     drain(20000, "random stalls");
+
+    test_twin_release();
     check_counters("after backpressure");
+    for (int b = 0; b < BANKS; b++) begin
+      check_log(b, "after backpressure");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Two banks that reopen in one cycle in front of full reorder buffers
+
+  // Returns a quarter cycle after the edge at which the cycle count reaches
+  // target, so that a command pushed now is offered at the next falling edge
+  // and taken in cycle target + 1.
+  task automatic wait_cycle(longint target);
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (cycle < target);
+  endtask
+
+  // Cycles from the acceptance of an insert to the first response of a lookup
+  // to its bank taken eight cycles later, which waits for the update's hold.
+  task automatic stall_span(key_t command_key, key_t lookup_key, output int span);
+    longint accepted;
+    traces[0] = new();
+    traces[1] = new();
+    trace_on = 1;
+    push_update(OP_INSERT, command_key, random_payload());
+    wait_taken();
+    accepted = update_expected[update_expected.size() - 1].accepted;
+    wait_cycle(accepted + 7);
+    push_lookup(0, lookup_key);
+    drain(4000, "stall measurement");
+    trace_on = 0;
+    span = int'(traces[0].answered[0] - accepted);
+    traces[0] = new();
+    traces[1] = new();
+  endtask
+
+  // present keys of one bank, or of every bank but two
+  function automatic void keys_of_banks(int first, int second, bit member, ref key_t keys [$]);
+    int bank;
+    keys.delete();
+    foreach (present_keys[i]) begin
+      bank = bank_of(present_keys[i]);
+      if ((bank == first || bank == second) == member) begin
+        keys.push_back(present_keys[i]);
+      end
+    end
+  endfunction
+
+  // Both ports fill their buffers while two banks are held by updates that
+  // end in the same cycle. Each buffer starts at entry head; its oldest lookup
+  // waits on the shared bank, its second and its last on the other bank, and
+  // the lookups between them pass. When the banks reopen, both ports want the
+  // shared bank, and the port that gives way must issue its second lookup
+  // and not its last. The long update is a 32-move insert on the shared
+  // bank, and the short one a chain of three moves on the other bank, taken
+  // offset cycles later.
+  task automatic twin_release(int shared, int other, int head, int parity, key_t long_key, int offset);
+    key_t chain [$];
+    key_t shared_keys [$];
+    key_t other_keys [$];
+    key_t fillers [$];
+    longint long_accepted;
+    longint short_accepted;
+    int depth;
+
+    depth = model.rob_depth;
+    chain_setup(other, chain);
+    keys_of_banks(shared, shared, 1, shared_keys);
+    keys_of_banks(other, other, 1, other_keys);
+    keys_of_banks(shared, other, 0, fillers);
+
+    for (int p = 0; p < 2; p++) begin
+      repeat ((head - int'(lookups_since_reset[p] % depth) + depth) % depth) begin
+        push_lookup(p, fillers[random_below(fillers.size())]);
+      end
+    end
+    drain(4000, "buffer alignment");
+
+    wait_cycle(cycle + 1);
+    if (cycle % 2 != parity) begin
+      wait_cycle(cycle + 1);
+    end
+    push_update(OP_INSERT, long_key, random_payload());
+    wait_taken();
+    long_accepted = update_expected[update_expected.size() - 1].accepted;
+    check(last_expected_status() == make_status(RES_FAIL_MOVES, MOVE_LIMIT, shared, 0), "construction: long insert");
+    wait_cycle(long_accepted + offset - 1);
+    push_update(OP_INSERT, chain[$], random_payload());
+    wait_taken();
+    short_accepted = update_expected[update_expected.size() - 1].accepted;
+    check(last_expected_status() == make_status(RES_INSERTED, 3, other, 0), "construction: chain of three moves");
+    check(short_accepted == long_accepted + offset, $sformatf("bench timing: short insert taken %0d cycles after the long one, not %0d",
+                                                           short_accepted - long_accepted, offset));
+
+    wait_cycle(short_accepted + 7);
+    for (int p = 0; p < 2; p++) begin
+      push_lookup(p, shared_keys[random_below(shared_keys.size())]);
+      push_lookup(p, other_keys[random_below(other_keys.size())]);
+      repeat (depth - 3) begin
+        push_lookup(p, fillers[random_below(fillers.size())]);
+      end
+      push_lookup(p, other_keys[random_below(other_keys.size())]);
+    end
+    drain(4000, "twin release");
+  endtask
+
+  task automatic test_twin_release();
+    int cycle_x [BANKS];
+    int cycle_y [BANKS];
+    int span_long;
+    int span_short;
+    key_t chain [$];
+    key_t keys [$];
+
+    // a bucket pair that cycles in every bank
+    for (int b = 0; b < BANKS; b++) begin
+      cycle_x[b] = empty_bucket(b, 0);
+      cycle_y[b] = empty_bucket(b, 1);
+      for (int i = 0; i < 4; i++) begin
+        push_update(OP_INSERT, key_at(b, cycle_x[b], cycle_y[b]), random_payload());
+      end
+    end
+    drain(20000, "cycles in every bank");
+
+    // how far apart the two inserts must be taken so that their holds end together
+    keys_of_banks(0, 0, 1, keys);
+    stall_span(key_at(0, cycle_x[0], cycle_y[0]), keys[0], span_long);
+    chain_setup(4, chain);
+    keys_of_banks(4, 4, 1, keys);
+    stall_span(chain[$], keys[0], span_short);
+    $display("lookup held by a 32-move insert: response %0d cycles after the insert, by three moves: %0d", span_long,
+             span_short);
+    check(span_short - 12 > 8 + model.rob_depth, "bench: the chain of three moves is too short to fill the buffers");
+
+    // every bank shared once with each priority phase, the buffer start moving with it
+    for (int shared = 0; shared < BANKS; shared++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        twin_release(shared, (shared + 4) % BANKS, (shared + 9) % model.rob_depth, parity,
+                     key_at(shared, cycle_x[shared], cycle_y[shared]), span_long - span_short);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
