@@ -35,7 +35,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/set_rc.tcl
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nordff keeps the syndrome register out of the read port of the SEC-DED column table's ROM,
+# where the memory mapper left a data_error flop that the RTL does not have.
+export SYNTH_ARGS = -noabc -nordff
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/ipt_bank/synth_keep.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan

@@ -61,12 +61,16 @@ set core_height [expr {ceil((3 * $macro_height + 2 * $::env(BANK_MACRO_GAP)) / $
 set logic_width [expr {$rows_area / $core_height}]
 set core_width [expr {ceil(($logic_width + 2 * ($macro_width + $halo)) / $site_width - 1e-6) * $site_width}]
 
-# The top floorplan is drawn around a fixed bank outline, so a set width wins once it holds
-# the rows that the utilization asks for.
+# The top floorplan is drawn around a fixed bank outline, so a set width wins while the rows
+# stay within one point of the utilization.
 if {[info exists ::env(BANK_CORE_WIDTH)] && $::env(BANK_CORE_WIDTH) ne ""} {
-  if {$::env(BANK_CORE_WIDTH) < $core_width - 1e-6} {
-    error [format "floorplan: BANK_CORE_WIDTH %.3f is under the %.3f um that the rows need" $::env(BANK_CORE_WIDTH) $core_width]
+  set fixed_rows [expr {($::env(BANK_CORE_WIDTH) - 2 * ($macro_width + $halo)) * $core_height}]
+  set fixed_utilization [expr {100.0 * ($cell_area + $scan_area) / $fixed_rows}]
+  if {$fixed_utilization > $::env(BANK_UTILIZATION) + 1.0} {
+    error [format "floorplan: BANK_CORE_WIDTH %.3f puts the rows at %.1f%%, over %s%%" \
+      $::env(BANK_CORE_WIDTH) $fixed_utilization $::env(BANK_UTILIZATION)]
   }
+  puts [format "Bank floorplan: fixed core width %.3f um, rows at %.1f%%" $::env(BANK_CORE_WIDTH) $fixed_utilization]
   set core_width $::env(BANK_CORE_WIDTH)
 }
 
