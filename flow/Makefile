@@ -9,17 +9,19 @@ BUILD := $(PROJECT)/build
 CELLS := $(BUILD)/cells
 BANK := $(BUILD)/ipt_bank
 BANK_RESULTS := $(BANK)/results/asap7/ipt_bank/base
+BANK_ECO_RESULTS := $(BANK)/results/asap7/ipt_bank/eco
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can replace it.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)"
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/ipt_bank/config.mk WORK_HOME=$(BANK) \
 	CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)"
+BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final \
+.PHONY: cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco \
 	bank-views bank-reports bank-scan bank-scan-broken bank-audit bank-check bank-ci \
 	clean-bank clean-bank-floorplan clean-bank-place clean-bank-cts clean-bank-route clean-bank-final
 
@@ -63,6 +65,16 @@ bank-final: bank-route
 	cp $(BANK_RESULTS)/6_final.v $(BANK)/final.v
 	cp $(BANK_RESULTS)/6_final.spef $(BANK)/final.spef
 	cp $(BANK_RESULTS)/scan_chains.txt $(BANK)/scan_chains.txt
+
+# Post-route repair of the last setup, hold and slew misses, as variant eco of the finished bank.
+# It replaces the final files, so the reports, views and scan shift are run again after it.
+bank-eco: bank-final
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco.tcl ECO_SOURCE=$(BANK_RESULTS) RUN_LOG_NAME_STEM=6_eco
+	$(BANK_ECO_ORFS) do-6_report do-gds
+	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK)/final.odb
+	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK)/final.gds
+	cp $(BANK_ECO_RESULTS)/6_final.v $(BANK)/final.v
+	cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK)/final.spef
 
 # Slack and clock figures of the routed bank, one corner a session
 bank-reports: bank-final
