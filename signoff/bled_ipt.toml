@@ -1,4 +1,4 @@
-include = "signoff/bled_ipt.limits.toml"
+include = ["signoff/bled_ipt.limits.toml", "signoff/bled_ipt.bumps.toml"]
 design = "designs/bled_ipt.json"
 patience = 4
 

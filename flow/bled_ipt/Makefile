@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route final handoff scan scan-broken report picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route final bumps handoff scan scan-broken report picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -74,6 +74,10 @@ final: route
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
+
+# Feed points of the drop analysis, from the floorplan's bumps
+bumps:
+	tclsh $(PROJECT)/scripts/bump_sources.tcl $(TOP_RESULTS)/bumps.csv >$(PROJECT)/signoff/bled_ipt.bumps.toml
 
 # Hand-off views, one corner a session
 handoff: final

@@ -84,7 +84,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # The fence hook buffers the ports itself. Timing-driven placement stays off, because it
 # removes every buffer, port buffers included, after the hook has fenced them.
-export PLACE_DENSITY = 0.45
+# At 0.45 the placer packed the band's logic into its middle 60%, and after the clock tree and
+# hold repair global routing still had 589 horizontal overflows there after 15 of its extra
+# iterations. At 0.35 the logic spans the band.
+export PLACE_DENSITY = 0.35
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/channels.tcl
 # The pins are placed at floorplan, so the placer's first pass without pins does nothing here,
@@ -108,6 +111,9 @@ export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 10
 
 # Routing
+# The floorplan stores the stock layer adjustments, so the top's own come in just before
+# global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/bled_ipt/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Fill
