@@ -472,9 +472,11 @@ reaches a flop whose gate stays closed. The pass-through stages and the held req
 register crossing are not reset.
 
 Scan chains stay within one clock domain and within one level. Each bank has four chains of about
-900 flops, connected to ``scan_in`` and ``scan_out`` bits 4b to 4b+3. The top has eight ``clk``
-chains of about 950 flops and one ``mgmt_clk`` chain. A lockup latch is placed wherever a chain passes between the
-bank and top trees. Shift runs at 100 MHz on both clocks (Targets).
+860 flops, connected to ``scan_in`` and ``scan_out`` bits 4b to 4b+3. The top has eight ``clk``
+chains of about 930 flops on bits 32 to 39 and one ``mgmt_clk`` chain of 86 flops on bit 40. No
+chain passes between the bank and top trees, so no lockup latch is needed. The synchronizer
+stages stay plain flops, and no chain ends on one. Shift runs at 100 MHz on both clocks
+(Targets).
 
 The two domains meet only in the register handshake: the request level, the acknowledge level,
 the held request data and the held read data. The levels pass through ``ipt_sync`` two-flop
@@ -581,13 +583,14 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
      - Setup WNS
      - Hold WNS
    * - Bank partition
-     - -92.0 ps after global route (run ``ipt_bank_grt_2``)
-     - -4.2 ps at FF after global route (run ``ipt_bank_grt_2``)
+     - -25.1 ps in sign-off after routing (run ``ipt_bank_signoff_2``)
+     - +5.5 ps at FF in sign-off (run ``ipt_bank_signoff_2``)
    * - Top
-     - -9.2 ps after placement, on a stand-in bank abstract (run ``bled_ipt_place_1``)
-     - not measured (no clock tree at the top yet)
+     - +0.35 ps after the clock tree and repair, flow estimate on the bank's routed views (run
+       ``bled_ipt_cts_2``)
+     - +15 ps at FF after hold repair, flow estimate (run ``bled_ipt_cts_2``)
    * - Flat, across both levels
-     - not run
+     - not run (the top is not routed yet)
      - not run
 
 Size estimate
@@ -709,7 +712,7 @@ they stand and checks each response and status against the reference model.
    * - Workload at 14 and 24 entries
      - The workload run on the RTL built with each depth.
    * - Scan shift simulation
-     - Shift through all 40 chains on the stitched netlists.
+     - Shift through all 41 chains on the final netlists, and once through a broken chain.
    * - Four-state reset simulation (Icarus)
      - No control output unknown after either reset, gated flops reached by their reset.
    * - Flat timing
@@ -720,6 +723,14 @@ they stand and checks each response and status against the reference model.
      - Utilization at floorplan, halos, pin edges, macro orientation, channel widths, routing
        layers and scan chains.
 
-``signoff`` judges the rest at each level. CI runs ``signoff run --only lock,design,bench``, with
-mutants from the first passing bench and coverage from RTL freeze, and ``signoff run --early`` on
-each level. ``make signoff`` rebuilds both levels and runs the whole command and our scripts.
+``signoff`` judges the rest at each level. CI runs ``signoff run --only
+lock,design,bench,coverage,mutants`` and ``signoff run --early`` on each level. ``make signoff``
+rebuilds both levels and runs the whole command and our scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2baed03, the last change to ``rtl/``. It added one top scan chain
+(``scan_in`` and ``scan_out`` became 41 bits wide), after the bank's three read gates of each
+table became one (commit e513868). Coverage joined CI at the freeze. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and is recorded here.

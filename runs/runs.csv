@@ -12,3 +12,8 @@ bled_ipt_place_1,61cfbfb,place,-9.2,-65.4,,203,,89624
 ipt_bank_route_1,61cfbfb,route,-111.9,-627.1,-0.4,0,14,2763
 ipt_bank_route_2,61cfbfb,final,-134.1,-368.2,-12.8,0,0,2795
 ipt_bank_signoff_1,61cfbfb,signoff,-145.8,,-7.0,0,0,2795
+bled_ipt_cts_1,ac12833,cts,-68.4,-63049.2,15.0,2017,,
+bled_ipt_place_2,2baed03,place,-4.9,-24.8,,438,,96942
+ipt_bank_route_3,2baed03,final,-25.1,-79.2,1.1,0,0,2844
+ipt_bank_signoff_2,2baed03,signoff,-25.1,,5.5,0,0,2844
+bled_ipt_cts_2,8693598,grt,0.35,,15.0,15,,

@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route final bumps handoff scan scan-broken report picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route final bumps handoff scan scan-broken report picture congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -109,6 +109,13 @@ report:
 
 picture: report
 	$(PYTHON_EXE) $(CURDIR)/picture.py $(TOP)/placed_shapes.txt $(PROJECT)/runs/bled_ipt_place.png 1260
+
+# Layout picture with the overflow of the last global-route report, CONGESTION_REPORT
+CONGESTION_REPORT ?= $(TOP)/reports/asap7/bled_ipt/base/congestion-5.rpt
+
+congestion-picture:
+	$(PYTHON_EXE) $(CURDIR)/picture.py $(TOP)/placed_shapes.txt $(PROJECT)/runs/bled_ipt_congestion.png 1260 \
+		$(CONGESTION_REPORT)
 
 # Global route of the placed top, before the clock tree
 congestion:

@@ -1,5 +1,10 @@
-"""Render the shapes written by picture.tcl into a small PNG with KLayout."""
+"""Render the shapes written by picture.tcl into a small PNG with KLayout.
 
+A global-route congestion report, given as a fourth argument, adds each overflowing cell of
+the routing grid as a magenta square of 3 um, so that single cells stay visible.
+"""
+
+import re
 import sys
 
 import klayout.db as kdb
@@ -15,10 +20,24 @@ STYLES = [
     ("buffer", 0xe0e060, 0xe0e060),
     ("register", 0xe06060, 0xe06060),
     ("pin", 0xffffff, 0xffffff),
+    ("overflow", 0xff00ff, 0xff00ff),
 ]
 
 
-def main(shapes_path, png_path, width):
+def overflow_boxes(report_path):
+    boxes = []
+    with open(report_path) as report:
+        for line in report:
+            if line.strip().startswith("bbox = "):
+                numbers = re.findall(r"-?[0-9]+(?:\.[0-9]+)?", line)
+                left, bottom, right, top_edge = (float(value) for value in numbers[:4])
+                x = (left + right) / 2.0
+                y = (bottom + top_edge) / 2.0
+                boxes.append(kdb.DBox(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
+    return boxes
+
+
+def main(shapes_path, png_path, width, report_path=None):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("bled_ipt")
@@ -32,6 +51,9 @@ def main(shapes_path, png_path, width):
                 raise SystemExit(f"picture: unknown kind {kind}")
             left, bottom, right, top_edge = (float(value) for value in box)
             top.shapes(layers[kind]).insert(kdb.DBox(left, bottom, right, top_edge))
+    if report_path:
+        for box in overflow_boxes(report_path):
+            top.shapes(layers["overflow"]).insert(box)
 
     view = klay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -58,4 +80,5 @@ def main(shapes_path, png_path, width):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 1260)
+    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 1260,
+         sys.argv[4] if len(sys.argv) > 4 else None)

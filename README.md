@@ -10,38 +10,51 @@ cell list at 1.0 GHz.
 
 ![Top level after placement: eight banks in two rows facing the central band](runs/bled_ipt_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on the designed floorplan. The
-bank reaches global route, and no level has been routed, written to GDS or run through a whole
-`signoff` run yet. What is still short is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 2baed03. The bank partition is routed to
+GDS with its hand-off views and has had a whole `signoff` run (SIGNOFF FAIL, 22 checks passed,
+the misses listed in `signoff/pending`). The top level is placed with scan, its clock tree is
+built and balanced against the banks, and global routing is being brought to zero overflow. The
+top has no detailed routing, GDS or layout sign-off yet, so no flat timing either. What is still
+short is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 Each figure names the commit of the design it was measured on and the run that made it (runs
-are described in `runs/`). Figures from placement use placement parasitics and ideal clocks,
-and the top's figures rest on a stand-in abstract of the placed bank, so they are estimates.
+are described in `runs/`, with their table in `runs/runs.csv`). Figures before routing use the
+flow's own estimates. Paths through `fakeram_256x64` rest on its typical-only view, so their
+timing and power are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sustained lookups per cycle (one insert every 64 cycles) | at least 1.8 | 1.868 (RTL, ROB_DEPTH 14) | 8f9d400, `signoff --only bench`, run `test=workload` |
+| Sustained lookups per cycle (one insert every 64 cycles) | at least 1.8 | 1.868 (RTL, ROB_DEPTH 14) | 18d55ca, `signoff --only bench`, run `test=workload` |
 | Workload on the RTL at ROB_DEPTH 24 | at least 1.8 | 1.988 | 92c5c48, `tests/rob_sweep/run.sh` |
 | Throughput model, ROB_DEPTH 14 / 16 / 24 | at least 1.8 | 1.947 / 1.971 / 1.999 | 6696209, `make -C model throughput` |
-| Lookup latency without contention | at most 12 cycles | 11 | 8f9d400, run `test=latency` |
-| Pass-through latency | exactly 2 cycles | 2 | 8f9d400, run `test=passthrough` |
+| Lookup latency without contention | at most 12 cycles | 11 | 18d55ca, run `test=latency` |
+| Pass-through latency | exactly 2 cycles | 2 | 18d55ca, run `test=passthrough` |
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
-| Bank cells | 22,000 placed (planned) | 14,969 synthesized | 6770fe0, `make -C flow bank-synth` |
+| Coverage, top bench | 90% of lines and branches | 100% and 100% | 18d55ca, `signoff --only coverage` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 18d55ca, `signoff --only mutants` |
+| Bank cells | 22,000 placed (planned) | 14,989 synthesized, 17,628 placed with fill excluded | 2baed03, run `ipt_bank_signoff_2` |
 | Top cells | 17,000 placed (planned) | about 26,000 synthesized | 79e4402, `make -C flow top-synth-ci` |
-| Bank utilization at start | 52% | 52% (die 86.62 x 130.41 um) | 6770fe0, run `ipt_bank_grt_2` |
-| Top outline | rectangular, 1.5:1 | 447.12 x 298.08 um | 79e4402, run `bled_ipt_place_1` |
-| Channels between partitions | at most 12 um | 11.97 um | 79e4402, run `bled_ipt_place_1` |
-| Bank setup at 1.0 GHz, SS, placed | WNS 0 (at placement, within 50 ps) | -13.6 ps after placement | 0fad97d flow with the RTL then in the work tree, run `ipt_bank_place_2` |
-| Bank setup at 1.0 GHz, SS | WNS 0 | -92.0 ps after global route | 6770fe0, run `ipt_bank_grt_2` |
-| Bank hold, FF | WNS 0 | -4.2 ps after global route | 6770fe0, run `ipt_bank_grt_2` |
-| Top setup at 1.0 GHz, SS | WNS 0 | -9.2 ps after placement (estimate) | 79e4402, run `bled_ipt_place_1` |
-| Top global-route overflow | 0 | 203 | 79e4402, run `bled_ipt_place_1` |
-| Cells outside the approved list | 0 per level | 0 (bank, synthesized and placed) | 6770fe0, `make -C flow bank-audit` |
-| SLVT share | at most 28% per level | bank 4.3% synthesized, 0.1% placed | 0fad97d, run `ipt_bank_place_1` |
-| Static IR drop | 0.5% bank, 2.5% top | not measured | |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | not run | |
+| Bank utilization at start | 52% | 52% (die 86.62 x 130.95 um) | 2baed03, run `ipt_bank_route_3` |
+| Top outline | rectangular, 1.5:1 | 464.56 x 309.69 um | 8693598, run `bled_ipt_cts_2` |
+| Channels between partitions | at most 12 um | 11.98 um | 8693598, run `bled_ipt_cts_2` |
+| Scan chains | at most about 1,000 flops | bank 4 of 857 or 858, top 8 of 928 or 929 and 1 of 86 | 2baed03, `make -C flow bank-scan`, run `bled_ipt_cts_2` |
+| Bank setup at 1.0 GHz, SS | WNS 0 | -25.1 ps, 80 endpoints (sign-off) | 2baed03, run `ipt_bank_signoff_2` |
+| Bank hold, FF | WNS 0 | +5.5 ps (sign-off) | 2baed03, run `ipt_bank_signoff_2` |
+| Bank clock skew, insertion | | 39.7 ps, 274 ps (sign-off) | 2baed03, run `ipt_bank_signoff_2` |
+| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 2baed03, run `ipt_bank_signoff_2` |
+| Top setup at 1.0 GHz, SS | WNS 0 | +0.35 ps after the clock tree (flow estimate) | 8693598, run `bled_ipt_cts_2` |
+| Top global-route overflow | 0 | 15 after 15 iterations of the second round, still running | 8693598, run `bled_ipt_cts_2` |
+| Cells outside the approved list | 0 per level | 0 (bank, final) | 2baed03, run `ipt_bank_route_3` |
+| SLVT share | at most 28% per level | bank 1.3% (final) | 2baed03, run `ipt_bank_route_3` |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.22% (sign-off, its own pins as supplies); top not measured | 2baed03, run `ipt_bank_signoff_2` |
+| Flat timing across the levels | WNS 0 | not run (top not routed) | |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF FAIL; top not run past its function checks | 2baed03, run `ipt_bank_signoff_2` |
+
+The bank flow at commit 9d9da36 keeps the RTL's registers through synthesis, which the bank
+under the top (commit 2baed03) does not. Its first routed run read -42.9 ps at SS in the flow's
+own report (run `ipt_bank_route_4`), and the top has not been run on it yet.
 
 ## Tools
 
@@ -57,16 +70,20 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make model` | Murphi models of the relocation protocol (outside CI) |
 | `make -C model reference-test throughput` | Reference-model self-test and the throughput model |
 | `make bench` | `signoff` lock, design and bench at both levels |
-| `make bank-place`, `make bank` | Bank to placement, or to GDS and views |
-| `make top-place`, `make top` | Top to placement (its routing is not scripted yet); `make top` builds the bank first |
-| `make signoff` | Every level from a clean checkout, then `signoff` on each |
+| `make bank-place`, `make bank` | Bank to placement, or to GDS, views and scan shift |
+| `make -C flow bank-eco` | Post-route repair of the bank (its detailed route still stops with DRT-1231) |
+| `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
+| `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
+| `make -C flow clock-report LEVEL=...` | Clock insertion, skew and tree slew of a routed level at each corner |
+| `make signoff` | Every level from a clean checkout, then `signoff` on each and our own checks |
 | `.ci/run` | The landing checks |
 
 `build/` holds every result and is never committed. Our own checks beside `signoff` are the
 cell-list audit (`scripts/audit_cells.tcl`), the floorplan checks (`scripts/check_floorplan.tcl`,
-`scripts/check_top_floorplan.tcl`), the scan shift simulation (`tests/scan_shift`), the four-state
-reset simulation (`tests/four_state_reset`) and the workload at ROB_DEPTH 14 and 24
-(`tests/rob_sweep`).
+`scripts/check_top_floorplan.tcl`), the scan shift simulation through every chain of both levels
+(`tests/scan_shift`), flat timing (`scripts/flat_timing.tcl`), the clock report
+(`scripts/clock_report.tcl`), the four-state reset simulation (`tests/four_state_reset`) and the
+workload at ROB_DEPTH 14 and 24 (`tests/rob_sweep`).
 
 ## Documents
 
