@@ -583,8 +583,8 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
      - Setup WNS
      - Hold WNS
    * - Bank partition
-     - -25.1 ps in sign-off after routing (run ``ipt_bank_signoff_2``)
-     - +5.5 ps at FF in sign-off (run ``ipt_bank_signoff_2``)
+     - -20.9 ps in sign-off after routing (run ``ipt_bank_signoff_3``)
+     - -1.4 ps at FF in sign-off (run ``ipt_bank_signoff_3``)
    * - Top
      - +0.35 ps after the clock tree and repair, flow estimate on the bank's routed views (run
        ``bled_ipt_cts_2``)

@@ -51,10 +51,18 @@ showed the same 961 overflows as run 4).
    M7         Vertical      3923898       3482168          11.26%
 
 Run 5 came down to 5 overflows after 25 iterations, then the router dropped the non-default
-rule of the root clock net and started its iterations again (35, 46, then 15 after 15). A
-parallel try with 10% on M4 and M5 and 5% on M6 and M7 did worse (281 and 178 after 5 and 10)
-and was stopped. Detailed routing has not started, because global routing has not reached zero
-overflow.
+rule of the root clock net and started its iterations again (35, 46, 15, 13, then 5 after 25).
+It then dropped the rule of a gated clock net of the register core and started a third round,
+where we stopped it. The last five overflows are all horizontal in the band between x = 184 and
+209 um, where the answer payloads, status and configuration read data of all eight banks meet
+the gather logic, the reorder buffers of port 0 and the register core. A parallel try with 10%
+on M4 and M5 and 5% on M6 and M7 did worse (281 and 178 after 5 and 10) and was stopped.
+Detailed routing has not started, because global routing has not reached zero overflow.
+
+``runs/bled_ipt_congestion.png`` shows run 4's overflow after 15 iterations (magenta) over
+its placement, the same placement that run 5 routed. The next step is to spread the cells of
+that part of the band (a lower density or padding for its cells) rather than to give the
+router more tracks.
 
 Not run: detailed routing, GDS, hand-off views, sign-off of the layout and flat timing of the
 top. The function checks of the top ran on the RTL at commit 18d55ca and passed (lock, design,

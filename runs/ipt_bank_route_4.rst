@@ -44,5 +44,12 @@ clock pin slew, TT                     61.4 ps, 7 pins       66.7 ps, 1 pin
 data slew over 320 ps, SS / FF         40 / 56 pins          1 / 7 pins
 =====================================  ====================  ====================
 
+The whole run (``signoff run signoff/ipt_bank.toml``) ended in SIGNOFF FAIL with 24 checks
+passed: bench, coverage (100% of lines and branches), mutants (86.7% and 85%), gatesim, equiv,
+rtl, structure, crossings, routing, DRC, LVS, power, IR drop (0.23%) among them. Slack, clocks
+and electrical failed with the figures in the table. The pending rows for them were written
+while the run was going, after it had read the list, so the run shows them as failures, not
+as open items.
+
 The top has not been run on this bank yet. Its pins moved with the new netlist, as they did
 between the earlier runs, so the top floorplan is redone from the new abstract.

@@ -16,4 +16,6 @@ bled_ipt_cts_1,ac12833,cts,-68.4,-63049.2,15.0,2017,,
 bled_ipt_place_2,2baed03,place,-4.9,-24.8,,438,,96942
 ipt_bank_route_3,2baed03,final,-25.1,-79.2,1.1,0,0,2844
 ipt_bank_signoff_2,2baed03,signoff,-25.1,,5.5,0,0,2844
-bled_ipt_cts_2,8693598,grt,0.35,,15.0,15,,
+bled_ipt_cts_2,8693598,grt,0.35,,15.0,5,,
+ipt_bank_route_4,9d9da36,final,-42.9,-3223.6,6.4,0,0,2879
+ipt_bank_signoff_3,9d9da36,signoff,-20.9,,-1.4,0,0,2879

@@ -11,9 +11,11 @@ cell list at 1.0 GHz.
 ![Top level after placement: eight banks in two rows facing the central band](runs/bled_ipt_place.png)
 
 **Status: not signed off.** The RTL is frozen at commit 2baed03. The bank partition is routed to
-GDS with its hand-off views and has had a whole `signoff` run (SIGNOFF FAIL, 22 checks passed,
-the misses listed in `signoff/pending`). The top level is placed with scan, its clock tree is
-built and balanced against the banks, and global routing is being brought to zero overflow. The
+GDS with its hand-off views and has had a whole `signoff` run (SIGNOFF FAIL: 24 checks passed,
+and setup by 20.9 ps, hold by 1.4 ps, clock-pin slew and data slew missed, as listed in
+`signoff/pending`). The top level is placed with scan, its clock tree is
+built and balanced against the banks, and global routing stops at 5 overflows in one part of
+the band. The
 top has no detailed routing, GDS or layout sign-off yet, so no flat timing either. What is still
 short is listed in `signoff/pending`.
 
@@ -34,27 +36,27 @@ timing and power are estimates.
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
 | Coverage, top bench | 90% of lines and branches | 100% and 100% | 18d55ca, `signoff --only coverage` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 18d55ca, `signoff --only mutants` |
-| Bank cells | 22,000 placed (planned) | 14,989 synthesized, 17,628 placed with fill excluded | 2baed03, run `ipt_bank_signoff_2` |
+| Bank cells | 22,000 placed (planned) | 14,970 synthesized, 17,986 placed with fill excluded | 9d9da36, run `ipt_bank_signoff_3` |
 | Top cells | 17,000 placed (planned) | about 26,000 synthesized | 79e4402, `make -C flow top-synth-ci` |
-| Bank utilization at start | 52% | 52% (die 86.62 x 130.95 um) | 2baed03, run `ipt_bank_route_3` |
+| Bank utilization at start | 52% | 52.2% (die 86.62 x 130.95 um) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1 | 464.56 x 309.69 um | 8693598, run `bled_ipt_cts_2` |
 | Channels between partitions | at most 12 um | 11.98 um | 8693598, run `bled_ipt_cts_2` |
-| Scan chains | at most about 1,000 flops | bank 4 of 857 or 858, top 8 of 928 or 929 and 1 of 86 | 2baed03, `make -C flow bank-scan`, run `bled_ipt_cts_2` |
-| Bank setup at 1.0 GHz, SS | WNS 0 | -25.1 ps, 80 endpoints (sign-off) | 2baed03, run `ipt_bank_signoff_2` |
-| Bank hold, FF | WNS 0 | +5.5 ps (sign-off) | 2baed03, run `ipt_bank_signoff_2` |
-| Bank clock skew, insertion | | 39.7 ps, 274 ps (sign-off) | 2baed03, run `ipt_bank_signoff_2` |
-| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 2baed03, run `ipt_bank_signoff_2` |
+| Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 928 or 929 and 1 of 86 | 9d9da36, run `ipt_bank_route_4`; 8693598, run `bled_ipt_cts_2` |
+| Bank setup at 1.0 GHz, SS | WNS 0 | -20.9 ps, 22 endpoints (sign-off) | 9d9da36, run `ipt_bank_signoff_3` |
+| Bank hold, FF | WNS 0 | -1.4 ps, 2 endpoints (sign-off) | 9d9da36, run `ipt_bank_signoff_3` |
+| Bank clock skew and mean insertion, SS / TT / FF | | 64.0 / 50.3 / 42.6 ps, 300 / 222 / 177 ps at the registers | 9d9da36, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
+| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 9d9da36, run `ipt_bank_signoff_3` |
 | Top setup at 1.0 GHz, SS | WNS 0 | +0.35 ps after the clock tree (flow estimate) | 8693598, run `bled_ipt_cts_2` |
-| Top global-route overflow | 0 | 15 after 15 iterations of the second round, still running | 8693598, run `bled_ipt_cts_2` |
-| Cells outside the approved list | 0 per level | 0 (bank, final) | 2baed03, run `ipt_bank_route_3` |
-| SLVT share | at most 28% per level | bank 1.3% (final) | 2baed03, run `ipt_bank_route_3` |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.22% (sign-off, its own pins as supplies); top not measured | 2baed03, run `ipt_bank_signoff_2` |
+| Top global-route overflow | 0 | 5, in the band where the banks' answers meet (stopped in the router's third round) | 8693598, run `bled_ipt_cts_2` |
+| Cells outside the approved list | 0 per level | 0 (bank, final) | 9d9da36, run `ipt_bank_route_4` |
+| SLVT share | at most 28% per level | bank 1.6% (final) | 9d9da36, run `ipt_bank_route_4` |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% (sign-off, its own pins as supplies); top not measured | 9d9da36, run `ipt_bank_signoff_3` |
 | Flat timing across the levels | WNS 0 | not run (top not routed) | |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF FAIL; top not run past its function checks | 2baed03, run `ipt_bank_signoff_2` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF FAIL, 24 checks passed, slack, clocks and electrical failed; top not run past its function checks | 9d9da36, run `ipt_bank_signoff_3` |
 
-The bank flow at commit 9d9da36 keeps the RTL's registers through synthesis, which the bank
-under the top (commit 2baed03) does not. Its first routed run read -42.9 ps at SS in the flow's
-own report (run `ipt_bank_route_4`), and the top has not been run on it yet.
+The bank figures come from the committed flow (commit 9d9da36), which keeps the RTL's registers
+through synthesis. The top's runs so far used the views of the bank before that change (commit
+2baed03, run `ipt_bank_route_3`), and the top has not been run on the current bank yet.
 
 ## Tools
 
