@@ -12,12 +12,10 @@ cell list at 1.0 GHz.
 
 **Status: not signed off.** The RTL is frozen at commit 2baed03. The bank partition is routed to
 GDS with its hand-off views and has had a whole `signoff` run (SIGNOFF FAIL: 24 checks passed,
-and setup by 20.9 ps, hold by 1.4 ps, clock-pin slew and data slew missed, as listed in
-`signoff/pending`). The top level is placed with scan, its clock tree is
-built and balanced against the banks, and global routing stops at 5 overflows in one part of
-the band. The
-top has no detailed routing, GDS or layout sign-off yet, so no flat timing either. What is still
-short is listed in `signoff/pending`.
+while setup by 20.9 ps, hold by 1.4 ps, clock-pin slew and data slew missed). The top level is
+placed with scan, its clock tree is built and balanced against the banks, and global routing
+stops at 5 overflows in one part of the band. The top has no detailed routing, GDS or layout
+sign-off yet, and so no flat timing either. What is still short is listed in `signoff/pending`.
 
 ## Targets and measured results
 
