@@ -1,6 +1,7 @@
 # Bled-IPT build entry points. Every target runs from the repository root.
 
-NUM_CORES ?= 4
+# The recorded runs used six threads, and placement and routing follow the thread count.
+NUM_CORES ?= 6
 SIGNOFF ?= signoff
 
 .PHONY: all model model-all bench bank-place bank top-place top views signoff ci clean

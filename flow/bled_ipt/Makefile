@@ -3,7 +3,8 @@
 # BANK_VIEWS names the folder with ipt_bank.lef, ipt_bank_slow.lib and ipt_bank_fast.lib.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# The recorded runs used six threads, and placement and routing follow the thread count.
+NUM_CORES ?= 6
 PYTHON_EXE ?= python3
 
 PROJECT := $(abspath $(CURDIR)/../..)

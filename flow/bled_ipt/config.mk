@@ -67,10 +67,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/bled_ipt/floorplan.tcl
 # The band utilization comes from the placed top's global route. At 45% (a 28 um band) it
-# left 1,542 overflows, nearly all horizontal in the band. At 35% (34.8 um) it left 16, but
-# with the final netlist and the taller bank the band came to 35.4 um and left 2,017, of which
-# 1,339 were horizontal in the band beside the two lookup front ends. At 25% it grows by 40%.
-export BAND_UTILIZATION = 25
+# left 1,542 overflows, nearly all horizontal in the band. At 25% (47.8 um) the last overflows
+# stayed in the band's middle, where the answer payloads and read data of all eight banks meet
+# the register core, and the router swung between 5 and 14 of them there for 30 iterations.
+# At 21% (56.2 um) the band had none after 10 iterations and the whole top none after 11.
+export BAND_UTILIZATION = 21
 export FOOTPRINT_TCL = $(FLOW_DIR)/bled_ipt/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bled_ipt/macros.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -228,19 +228,34 @@ foreach {domain count} [list clk $clk_chains mgmt_clk 1] {
       set reverse [expr {!$reverse}]
     }
 
-    # A flop that already drives a port can't end a chain, since scan_out would share its net.
-    set end [expr {[llength $chain] - 1}]
-    while { $end >= 0 } {
-      set net [[[lindex $chain $end 0] findITerm QN] getNet]
-      if { $net eq "NULL" || ![llength [$net getBTerms]] } {
-        break
+    # Chain end
+    # The path from the last QN to scan_out is timed at the functional clock, with the port's
+    # budget. A strip can end on a pass-through register at the far edge of the die, about
+    # 400 um of wire from the pin, so the flop nearest the pin ends the chain. A flop that
+    # already drives a port can't end it, since scan_out would share its net.
+    set pin [[$block findBTerm "scan_out\[[expr {$first_port + [llength $chains]}]\]"] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set end -1
+    set best 0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      lassign [lindex $chain $index] inst x y
+      set net [[$inst findITerm QN] getNet]
+      if { $net ne "NULL" && [llength [$net getBTerms]] } {
+        continue
       }
-      incr end -1
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if { $end < 0 || $distance < $best } {
+        set end $index
+        set best $distance
+      }
     }
     if { $end < 0 } {
       error "scan_stitch: every flop of a $domain chain drives a port"
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+    puts [format "Scan stitch: chain %d ends %.1f um from its scan_out pin" \
+      [expr {$first_port + [llength $chains]}] [expr {double($best) / $dbu}]]
     lappend chains [list $domain $chain]
     set first [expr {$last + 1}]
   }
