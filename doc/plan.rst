@@ -357,6 +357,12 @@ the second, each with the top logic that serves pins on its edge.
 The middle channel lies at the die centre, so the clock and the south and north ports reach the
 band centre through it.
 
+The built top differs from these estimates in its band. With the final netlists, scan and the
+routed bank (86.62 x 130.95 um), global routing needed the band at 21% utilization, 56.16 um
+tall. The die is then 477.09 x 318.06 um, with channels of 11.98 um and end columns of 47.35 um
+(run ``bled_ipt_grt_1``). A band at 25% (47.8 um) left overflow where the answer and read-data
+buses of all eight banks meet the register core.
+
 Pins
 ~~~~
 
@@ -476,7 +482,9 @@ Scan chains stay within one clock domain and within one level. Each bank has fou
 chains of about 930 flops on bits 32 to 39 and one ``mgmt_clk`` chain of 86 flops on bit 40. No
 chain passes between the bank and top trees, so no lockup latch is needed. The synchronizer
 stages stay plain flops, and no chain ends on one. Shift runs at 100 MHz on both clocks
-(Targets).
+(Targets). The top's chains are cut into strips from west to east and each ends on the flop
+nearest its ``scan_out`` pin, because the path from the last flop to the port is timed at the
+functional clock with the port's 400 ps budget.
 
 The two domains meet only in the register handshake: the request level, the acknowledge level,
 the held request data and the held read data. The levels pass through ``ipt_sync`` two-flop

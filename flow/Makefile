@@ -2,7 +2,8 @@
 # Run from the project root as 'make -C flow bank-place'. Output goes to build/.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# The recorded runs used six threads, and placement and routing follow the thread count.
+NUM_CORES ?= 6
 
 PROJECT := $(abspath $(CURDIR)/..)
 BUILD := $(PROJECT)/build
@@ -67,14 +68,24 @@ bank-final: bank-route
 	cp $(BANK_RESULTS)/scan_chains.txt $(BANK)/scan_chains.txt
 
 # Post-route repair of the last setup, hold and slew misses, as variant eco of the finished bank.
-# It replaces the final files, so the reports, views and scan shift are run again after it.
+# Its results stay in that variant's folders. It stays out of the default chain: the router's
+# incremental mode stops with DRT-1231 on a routed bank, and the full routing that the stage
+# runs instead gave back the setup and slew that it had repaired (run ipt_bank_eco_1). The
+# stage is skipped when the finished bank and the script are the ones that it last ran on.
+BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(CURDIR)/ipt_bank/eco.tcl
+BANK_ECO_STAMP = $(BANK_ECO_RESULTS)/inputs.md5
+
 bank-eco: bank-final
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco.tcl ECO_SOURCE=$(BANK_RESULTS) RUN_LOG_NAME_STEM=6_eco
-	$(BANK_ECO_ORFS) do-6_report do-gds
-	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK)/final.odb
-	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK)/final.gds
-	cp $(BANK_ECO_RESULTS)/6_final.v $(BANK)/final.v
-	cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK)/final.spef
+	@if [ -f $(BANK_ECO_STAMP) ] && [ -f $(BANK_ECO_RESULTS)/6_final.odb ] && \
+		md5sum $(BANK_ECO_INPUTS) | cmp -s - $(BANK_ECO_STAMP); then \
+		echo "bank-eco: inputs unchanged since the last ECO, kept"; \
+	else \
+		rm -f $(BANK_ECO_STAMP) && \
+		$(BANK_ECO_ORFS) clean_finish && \
+		$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco.tcl ECO_SOURCE=$(BANK_RESULTS) RUN_LOG_NAME_STEM=6_eco && \
+		$(BANK_ECO_ORFS) do-6_report do-gds && \
+		md5sum $(BANK_ECO_INPUTS) >$(BANK_ECO_STAMP); \
+	fi
 
 # Slack and clock figures of the routed bank, one corner a session
 bank-reports: bank-final

@@ -19,3 +19,8 @@ ipt_bank_signoff_2,2baed03,signoff,-25.1,,5.5,0,0,2844
 bled_ipt_cts_2,8693598,grt,0.35,,15.0,5,,
 ipt_bank_route_4,9d9da36,final,-42.9,-3223.6,6.4,0,0,2879
 ipt_bank_signoff_3,9d9da36,signoff,-20.9,,-1.4,0,0,2879
+bled_ipt_grt_1_run6,0238529,grt,-134.8,,15.0,15,,
+bled_ipt_grt_1_run7a,0238529,grt,0.09,,15.0,14,,
+bled_ipt_grt_1_run7b,0238529,grt,0.20,,15.0,17,,
+bled_ipt_grt_1_run8,4e030c9,grt,0.22,0.0,15.0,0,,96971
+ipt_bank_eco_1,9d9da36,final,-16.4,,4.0,0,0,

@@ -1,6 +1,7 @@
 # Post-route repair of the finished bank
 # Run through ORFS 'run' with FLOW_VARIANT=eco and ECO_SOURCE at the results folder of the
-# finished bank. It writes 6_1_fill.odb and its SDCs here, and 'do-6_report do-gds' of the same
+# finished bank. It repairs on the routed parasitics, routes the bank again on the repaired
+# placement, and writes 6_1_fill.odb and its SDCs here. 'do-6_report do-gds' of the same
 # variant then extract, report and stream the result as the flow does.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -83,7 +84,86 @@ foreach inst [$block getInsts] {
 }
 set nets_before [connections $block]
 
-global_route -start_incremental
+# Clock leaves
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner, and the tree
+# builder's clusters can be long and thin (one leaf of 11 loads spans 64 um). A leaf whose
+# slowest sink slews more than ECO_CLOCK_SLEW_PS at the slow corner gets a copy of its buffer,
+# driven from the same parent net and placed among the farther half of its loads, which it
+# then drives. The two buffers stand at the same level of the tree, so the insertion delay
+# moves by the shorter wire only. At 62 ps slow, a pin is at about 54 ps typical (the ratio
+# of the two corners at the worst pin of the routed bank was 0.87).
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 62.0}]
+set clock_buffers [split [string trim $::env(CTS_BUF_LIST)]]
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slow_leaves [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if { [get_property $pin slew_max] > $clock_slew_limit } {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    dict set slow_leaves [$net getName] $net
+  }
+}
+set split_count 0
+dict for {name net} $slow_leaves {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0 } {
+    puts "ECO: clock net $name has slow sinks but no clock buffer driving it; left as it is"
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent ""
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      set parent [$iterm getNet]
+    }
+  }
+  lassign [location $buffer] bx by
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $driver } {
+      lassign [location [$iterm getInst]] x y
+      lappend loads [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm $x $y]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if { $parent eq "" || [llength $far] < 2 } {
+    puts "ECO: clock net $name has slow sinks but too few loads to split; left as it is"
+    continue
+  }
+  incr split_count
+  set clone [odb::dbInst_create $block [$buffer getMaster] eco_clock_split_$split_count]
+  set clone_net [odb::dbNet_create $block eco_clock_split_net_$split_count]
+  $clone_net setSigType CLOCK
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lassign $load - iterm x y
+    $iterm disconnect
+    $iterm connect $clone_net
+    incr sx $x
+    incr sy $y
+  }
+  foreach iterm [$clone getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$mterm getIoType] eq "INPUT" } {
+      $iterm connect $parent
+    } else {
+      $iterm connect $clone_net
+    }
+  }
+  $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  puts "ECO: clock net $name split, [llength $far] of [llength $loads] loads to [$clone getName]"
+}
+puts "ECO: $split_count clock leaves split"
+estimate_parasitics -placement
 
 # Repairs
 # Slew margin of 10% because the worst scan-enable pins were 4% over the limit after routing.
@@ -115,38 +195,45 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires of every net whose pins changed or moved
-set touched {}
+# Nets whose pins changed or moved
+set touched 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+      dict set nets_before [$net getName] {}
     }
   }
 }
 dict for {name pins} [connections $block] {
   if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
-    dict set touched $name [$block findNet $name]
+    incr touched
   }
 }
+puts "ECO: $touched nets with changed or moved pins"
+
+# Routing
+# Routed again in full. On the routed bank the router's incremental mode stopped with DRT-1231
+# (a pin without access point) in its third iteration, on a flop beside the changes whose net
+# it had ripped up, and again on other pins after those nets' wires went too. Every signal
+# wire goes, and global and detailed routing run on the repaired placement as the flow does.
 set destroyed 0
-dict for {name net} $touched {
-  if { [$net getWire] ne "NULL" } {
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
 puts "ECO: wires of $destroyed nets destroyed"
-
-global_route -end_incremental -congestion_report_file \
-  [file join $::env(REPORTS_DIR) congestion_eco.rpt]
-
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt] \
   -droute_end_iter 64 -verbose 1
 if { ![design_is_routed] } {
   error "ECO: design has unrouted nets"
 }
+check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
