@@ -3,8 +3,9 @@
 # BANK_VIEWS names the folder with ipt_bank.lef, ipt_bank_slow.lib and ipt_bank_fast.lib.
 
 FLOW_HOME ?= /opt/orfs/flow
-# The recorded runs used six threads, and placement and routing follow the thread count.
-NUM_CORES ?= 6
+# Placement and routing follow the thread count, so the top runs at a fixed one, whatever
+# NUM_CORES the caller passes. The recorded top runs used eight threads.
+TOP_THREADS ?= 8
 PYTHON_EXE ?= python3
 
 PROJECT := $(abspath $(CURDIR)/../..)
@@ -15,7 +16,7 @@ TOP_RESULTS := $(TOP)/results/asap7/bled_ipt/base
 BANK_VIEWS ?= $(BUILD)/ipt_bank/views
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can replace it.
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS) \
 	DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(TOP) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
 	DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)"
 

@@ -89,6 +89,12 @@ export MAX_ROUTING_LAYER = M7
 # hold repair global routing still had 589 horizontal overflows there after 15 of its extra
 # iterations. At 0.35 the logic spans the band.
 export PLACE_DENSITY = 0.35
+# Without padding the placer packed the reorder buffers' AO32 read muxes to 95% of 10 um bins
+# and the hashes' XNOR gates beside the register core to 77%, and detailed routing still had
+# 53,500 violations after its second iteration. With one site on each side the densest bin is
+# at 54%.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/channels.tcl
 # The pins are placed at floorplan, so the placer's first pass without pins does nothing here,
