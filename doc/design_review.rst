@@ -83,7 +83,8 @@ run that decides each case until its result is recorded.
      - The buses may use M6 over the band-side strip of each bank row, and the band height is
        set from the congestion map.
      - Top global-route overflow and congestion picture in the run records.
-     - top global route
+     - Run ``bled_ipt_grt_1``: no overflow with the band at 21% (56.16 um), after 5 overflows
+       at 25%, and ``runs/bled_ipt_congestion.png``
    * - R8
      - The three-macro stack fixes the bank at 130 um high and the die at 280 by 420 um. Banks
        of 86 um then filled the width whatever their cells, about 36% for 2,300 um2 of cells

@@ -1,5 +1,5 @@
 bled_ipt run 8, detailed routing stopped
-=======================================
+========================================
 
 Run 8 (record ``bled_ipt_grt_1``) went from a global route without overflow to detailed routing
 at six threads. Each of the router's first two iterations took 44 minutes, and the violations

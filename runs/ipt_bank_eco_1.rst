@@ -61,15 +61,15 @@ Sign-off
 ``signoff run --only slack,clocks,electrical`` on the result, with the bank's configuration
 pointed at the ECO's files:
 
-========================  ==========================  ==========================
-Item                      Before (ipt_bank_signoff_3)  After the ECO
-========================  ==========================  ==========================
-Setup, SS                 -20.9 ps, 22 endpoints      -16.4 ps, 21 endpoints
-Output setup, SS          met                         -12.6 ps at ``ans_payload[19]``
-Hold, FF                  -1.4 ps, 2 endpoints        +4.0 ps
-Clock-pin slew, TT        66.7 ps at one pin          34.2 ps, none over 60
-Data slew over 0.32 ns    1 pin SS, 7 pins FF         13 pins SS, 7 pins FF (0.3267 ns)
-========================  ==========================  ==========================
+========================  ============================  ==========================
+Item                      Before (ipt_bank_signoff_3)   After the ECO
+========================  ============================  ==========================
+Setup, SS                 -20.9 ps, 22 endpoints        -16.4 ps, 21 endpoints
+Output setup, SS          met                           -12.6 ps at ``ans_payload[19]``
+Hold, FF                  -1.4 ps, 2 endpoints          +4.0 ps
+Clock-pin slew, TT        66.7 ps at one pin            34.2 ps, none over 60
+Data slew over 0.32 ns    1 pin SS, 7 pins FF           13 pins SS, 7 pins FF (0.3267 ns)
+========================  ============================  ==========================
 
 The ECO closed hold and the clock-pin slew but traded the last setup and slew misses for others,
 because a full new routing moves every wire. The failing setup paths are the same as before:

@@ -105,6 +105,7 @@ export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 # A buffer that the resizer drops over a bank must reach the band or a channel.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 70}
+export LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/repair_place.tcl
 
 # Clock tree

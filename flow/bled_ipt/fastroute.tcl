@@ -24,3 +24,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "fastroute: non-default rule cleared from $ndr_cleared clock nets, kept on $ndr_kept"
+
+# Legalization after repair
+# The stage's own detailed_placement calls take no arguments, so a buffer that repair drops
+# over the middle of a bank found no row within its default reach (DPL-0036 on one buffer).
+# They get the placement stage's reach to the band and the channels. The flow clears
+# DETAIL_PLACEMENT_ARGS before this stage, so the config passes it on as LEGALIZE_ARGS.
+rename detailed_placement detailed_placement_default_reach
+proc detailed_placement {args} {
+  detailed_placement_default_reach {*}$::env(LEGALIZE_ARGS) {*}$args
+}
