@@ -594,12 +594,17 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
      - -20.9 ps in sign-off after routing (run ``ipt_bank_signoff_3``)
      - -1.4 ps at FF in sign-off (run ``ipt_bank_signoff_3``)
    * - Top
-     - +0.35 ps after the clock tree and repair, flow estimate on the bank's routed views (run
-       ``bled_ipt_cts_2``)
-     - +15 ps at FF after hold repair, flow estimate (run ``bled_ipt_cts_2``)
+     - +0.11 ps after the clock tree and repair, -163.3 ps after global route at one bank scan
+       input timed at the functional clock, flow estimates on the bank's routed views (run
+       ``bled_ipt_route_2``)
+     - +15 ps at FF after hold repair, flow estimate (run ``bled_ipt_route_2``)
    * - Flat, across both levels
-     - not run (the top is not routed yet)
+     - not run (the top's detailed routing has not converged yet)
      - not run
+
+The bank's post-route ECO stage closes its hold and clock-pin slew but, since it has to route the
+bank again in full, gives back setup and slew (run ``ipt_bank_eco_1``). It stays out of the flow
+until it can keep its repair through routing.
 
 Size estimate
 -------------

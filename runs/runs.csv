@@ -25,3 +25,4 @@ bled_ipt_grt_1_run7b,0238529,grt,0.20,,15.0,17,,
 bled_ipt_grt_1_run8,4e030c9,grt,0.22,0.0,15.0,0,,96971
 ipt_bank_eco_1,9d9da36,final,-16.4,,4.0,0,0,
 bled_ipt_route_1,4e030c9,route,,,,0,53489,
+bled_ipt_route_2,3238643,route,-163.3,,15.0,0,2417,96995

@@ -12,10 +12,13 @@ cell list at 1.0 GHz.
 
 **Status: not signed off.** The RTL is frozen at commit 2baed03. The bank partition is routed to
 GDS with its hand-off views and has had a whole `signoff` run (SIGNOFF FAIL: 24 checks passed,
-while setup by 20.9 ps, hold by 1.4 ps, clock-pin slew and data slew missed). The top level is
-placed with scan, its clock tree is built and balanced against the banks, and global routing
-stops at 5 overflows in one part of the band. The top has no detailed routing, GDS or layout
-sign-off yet, and so no flat timing either. What is still short is listed in `signoff/pending`.
+while setup by 20.9 ps, hold by 1.4 ps, clock-pin slew and data slew missed). A post-route ECO
+stage closes its hold and clock-pin slew, but gives back setup and slew, so it is not in the
+flow yet. The top level, on the current bank's views, is placed with scan, its clock tree is
+built and balanced against the banks, and it routes globally without overflow. Its detailed
+routing had come down to 2,417 violations after eight iterations but had not converged when this
+was written (run `bled_ipt_route_2`), so the top has no GDS, layout sign-off or flat timing yet. Its function checks pass (bench, coverage, mutants). What is
+still short is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -32,29 +35,30 @@ timing and power are estimates.
 | Lookup latency without contention | at most 12 cycles | 11 | 18d55ca, run `test=latency` |
 | Pass-through latency | exactly 2 cycles | 2 | 18d55ca, run `test=passthrough` |
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
-| Coverage, top bench | 90% of lines and branches | 100% and 100% | 18d55ca, `signoff --only coverage` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 18d55ca, `signoff --only mutants` |
+| Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Bank cells | 22,000 placed (planned) | 14,970 synthesized, 17,986 placed with fill excluded | 9d9da36, run `ipt_bank_signoff_3` |
-| Top cells | 17,000 placed (planned) | about 26,000 synthesized | 79e4402, `make -C flow top-synth-ci` |
+| Top cells | 17,000 placed (planned) | 26,522 synthesized, the eight banks not counted | 4e030c9, run `bled_ipt_signoff_1` (size) |
 | Bank utilization at start | 52% | 52.2% (die 86.62 x 130.95 um) | 9d9da36, run `ipt_bank_route_4` |
-| Top outline | rectangular, 1.5:1 | 464.56 x 309.69 um | 8693598, run `bled_ipt_cts_2` |
-| Channels between partitions | at most 12 um | 11.98 um | 8693598, run `bled_ipt_cts_2` |
-| Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 928 or 929 and 1 of 86 | 9d9da36, run `ipt_bank_route_4`; 8693598, run `bled_ipt_cts_2` |
-| Bank setup at 1.0 GHz, SS | WNS 0 | -20.9 ps, 22 endpoints (sign-off) | 9d9da36, run `ipt_bank_signoff_3` |
-| Bank hold, FF | WNS 0 | -1.4 ps, 2 endpoints (sign-off) | 9d9da36, run `ipt_bank_signoff_3` |
+| Top outline | rectangular, 1.5:1 | 477.09 x 318.06 um, band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
+| Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
+| Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 928 or 929 and 1 of 86 | 9d9da36, run `ipt_bank_route_4`; 4e030c9, run `bled_ipt_grt_1` |
+| Bank setup at 1.0 GHz, SS | WNS 0 | -20.9 ps, 22 endpoints (sign-off); -16.4 ps after the ECO stage, which is not in the flow | 9d9da36, run `ipt_bank_signoff_3`; 764aa7c, run `ipt_bank_eco_1` |
+| Bank hold, FF | WNS 0 | -1.4 ps, 2 endpoints (sign-off); +4.0 ps after the ECO stage | 9d9da36, run `ipt_bank_signoff_3`; 764aa7c, run `ipt_bank_eco_1` |
 | Bank clock skew and mean insertion, SS / TT / FF | | 64.0 / 50.3 / 42.6 ps, 300 / 222 / 177 ps at the registers | 9d9da36, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
 | Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 9d9da36, run `ipt_bank_signoff_3` |
-| Top setup at 1.0 GHz, SS | WNS 0 | +0.35 ps after the clock tree (flow estimate) | 8693598, run `bled_ipt_cts_2` |
-| Top global-route overflow | 0 | 5, in the band where the banks' answers meet (stopped in the router's third round) | 8693598, run `bled_ipt_cts_2` |
+| Top setup at 1.0 GHz, SS | WNS 0 | +0.11 ps after the clock tree; -163.3 ps after global route at one bank scan input, timed at the functional clock because the flow leaves `scan_en` free (flow estimates) | 3238643, run `bled_ipt_route_2` |
+| Top global-route overflow | 0 | 0 after 12 extra iterations | 3238643, run `bled_ipt_route_2` |
+| Top detailed-route violations | 0 | 2,417 after 8 iterations, not converged | 3238643, run `bled_ipt_route_2` |
 | Cells outside the approved list | 0 per level | 0 (bank, final) | 9d9da36, run `ipt_bank_route_4` |
 | SLVT share | at most 28% per level | bank 1.6% (final) | 9d9da36, run `ipt_bank_route_4` |
 | Static IR drop | 0.5% bank, 2.5% top | bank 0.23% (sign-off, its own pins as supplies); top not measured | 9d9da36, run `ipt_bank_signoff_3` |
 | Flat timing across the levels | WNS 0 | not run (top not routed) | |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF FAIL, 24 checks passed, slack, clocks and electrical failed; top not run past its function checks | 9d9da36, run `ipt_bank_signoff_3` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF FAIL, 24 checks passed, slack, clocks and electrical failed; top: lock, design, bench, coverage, mutants and size pass, the rest not run (no GDS) | 9d9da36, run `ipt_bank_signoff_3`; 4e030c9, run `bled_ipt_signoff_1` (parts) |
 
 The bank figures come from the committed flow (commit 9d9da36), which keeps the RTL's registers
-through synthesis. The top's runs so far used the views of the bank before that change (commit
-2baed03, run `ipt_bank_route_3`), and the top has not been run on the current bank yet.
+through synthesis. The top's figures come from runs on that bank's views. The top's die grew
+with its band, from 25% to 21% utilization, so that global routing ends without overflow.
 
 ## Tools
 
@@ -71,7 +75,7 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make -C model reference-test throughput` | Reference-model self-test and the throughput model |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make bank-place`, `make bank` | Bank to placement, or to GDS, views and scan shift |
-| `make -C flow bank-eco` | Post-route repair of the bank (its detailed route still stops with DRT-1231) |
+| `make -C flow bank-eco` | Post-route repair of the bank into its own variant, not yet in the flow (run `ipt_bank_eco_1`) |
 | `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
 | `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
 | `make -C flow clock-report LEVEL=...` | Clock insertion, skew and tree slew of a routed level at each corner |
