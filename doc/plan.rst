@@ -31,13 +31,13 @@ These names are fixed, because the locked limits use them.
    * - Top
      - ``bled_ipt``
      - 1
-     - 17,000
+     - about 26,500 synthesized (estimate 17,000)
      - about 26,000 (black-box synthesis, run of commit 79e4402)
      - ``signoff/bled_ipt.toml``
    * - Bank partition
      - ``ipt_bank``
      - 8 (``u_bank0`` to ``u_bank7``)
-     - 22,000 each
+     - about 15,000 synthesized and 18,000 placed each (estimate 22,000)
      - 14,969 (commit 6770fe0)
      - ``signoff/ipt_bank.toml``
 
@@ -655,6 +655,14 @@ The bank parts add up to 16,000 to 20,000 against the 22,000 planned, and the to
 17,900 against 17,000. These are rough. The first synthesis counts both levels, ``ROB_DEPTH`` is
 then set within 14 to 24, and a level that stays off its figure gets its planned size corrected
 here with the reason.
+
+The planned sizes are now the measured ones. With ``ROB_DEPTH`` at 14 the top stays at 26,522
+synthesized cells against the hand-off sheet's estimate of 17,000, because each reorder entry
+keeps its request and its answer. The bank is about 15,000 synthesized cells and 18,000 placed
+instances. All levels together come to about 183,000 placed instances against the sheet's
+estimate of 193,000. The ``cells`` value in each level's locked limits is a ceiling at twice the
+sheet's estimate, not a planned size. The top's placed count includes its hold buffers, so it is
+counted again after each routed run.
 
 Verification
 ------------

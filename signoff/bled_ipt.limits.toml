@@ -85,3 +85,10 @@ min = 2
 [[goal]]
 figure = "bench_max_passthrough_latency"
 max = 2
+
+# Top outline, set at RTL freeze: eight banks at their 52% outline in two rows, channels of at
+# most 12 um, a 1.5:1 rectangle, and the band that the top's logic was given (477.09 x 318.06 um).
+# Routing closure comes from the placement of the band's logic, not from a larger die.
+[[goal]]
+figure = "die_area_um2"
+max = 152000

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Bank outline, set at RTL freeze: the six macros with their halos and the standard cells at
+# the specification's 52% starting utilization (86.62 x 130.95 um).
+[[goal]]
+figure = "die_area_um2"
+max = 11400

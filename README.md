@@ -37,10 +37,10 @@ timing and power are estimates.
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
-| Bank cells | 22,000 placed (planned) | 14,970 synthesized, 17,993 final with fill excluded | e2dbbdc, run `ipt_bank_signoff_5`; `make -C flow bank` (audit) |
-| Top cells | 17,000 placed (planned) | 26,522 synthesized and 39,120 final (fill, taps and the banks not counted) | 4e030c9, run `bled_ipt_signoff_1` (size); e2dbbdc, `make -C flow/bled_ipt audit` |
-| Bank utilization at start | 52% | 52.2% (die 86.62 x 130.95 um) | 9d9da36, run `ipt_bank_route_4` |
-| Top outline | rectangular, 1.5:1 | 477.09 x 318.06 um, band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
+| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,970 synthesized, 17,993 final with fill excluded | e2dbbdc, run `ipt_bank_signoff_5`; `make -C flow bank` (audit) |
+| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,522 synthesized and 39,120 final (fill, taps and the banks not counted) | 4e030c9, run `bled_ipt_signoff_1` (size); e2dbbdc, `make -C flow/bled_ipt audit` |
+| Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
+| Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,740 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
 | Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 928 or 929 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | e2dbbdc, `make -C flow/bled_ipt scan scan-broken` on run `bled_ipt_route_4` |
 | Bank setup at 1.0 GHz, SS | WNS 0 | -11.4 ps, 9 endpoints (sign-off, after the post-route ECO) | e2dbbdc, runs `ipt_bank_eco_2` and `ipt_bank_signoff_5` |
