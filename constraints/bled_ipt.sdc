@@ -29,6 +29,11 @@ set_clock_uncertainty -hold 8 [get_clocks mgmt_clk]
 if {$sdc_mode eq "func"} {
     # Functional operation never shifts.
     set_case_analysis 0 [get_ports scan_en]
+    # A bank's timing view checks scan_in against clk whatever scan_en is. Inside the bank each
+    # scan_in reaches only SI pins of scan flops whose SE follows scan_en through buffers, so
+    # with scan_en at 0 no bank captures it. scripts/scan_isolation.tcl proves that on the
+    # bank's final netlist, and shift mode times these paths at 10 ns.
+    set_false_path -through [get_pins u_bank*/scan_in*]
     # Functional operation keeps the reset synchronizers in the path.
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {

@@ -486,6 +486,15 @@ stages stay plain flops, and no chain ends on one. Shift runs at 100 MHz on both
 nearest its ``scan_out`` pin, because the path from the last flop to the port is timed at the
 functional clock with the port's 400 ps budget.
 
+In ``func`` the bank's timing view still checks each ``scan_in`` pin against ``clk``, because
+the view is written with ``scan_en`` free so that the top's shift mode can time the chains. A
+bank's ``scan_in`` reaches only the SI pins of its first scan flops, through buffers, and their SE
+pins follow ``scan_en`` through buffers, so with ``scan_en`` held at 0 no bank captures a scan
+input. ``scripts/scan_isolation.tcl`` proves that on the bank's final database (``make -C flow
+bank-scan-isolation``), and a copy with one gate input moved onto ``scan_in[0]`` must fail it.
+On that proof the top's ``func`` mode declares a false path through ``u_bank*/scan_in*``, and
+``shift`` times the same paths at 10 ns.
+
 The two domains meet only in the register handshake: the request level, the acknowledge level,
 the held request data and the held read data. The levels pass through ``ipt_sync`` two-flop
 synchronizers. The held request data are loaded one ``mgmt_clk`` cycle before the request level

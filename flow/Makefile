@@ -22,7 +22,7 @@ BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-flow-final bank-final bank-eco \
+.PHONY: bank-scan-isolation bank-scan-isolation-broken cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-flow-final bank-final bank-eco \
 	bank-views bank-reports bank-scan bank-scan-broken bank-audit bank-check bank-ci \
 	clean-bank clean-bank-floorplan clean-bank-place clean-bank-cts clean-bank-route clean-bank-final
 
@@ -113,7 +113,17 @@ bank-scan-broken:
 	! tclsh $(PROJECT)/tests/scan_shift/scan_shift.tcl $(BANK)/final.v $(BANK)/scan_chains.txt \
 		$(BANK)/scan_shift_broken -break
 
-bank: bank-final bank-reports bank-views bank-scan bank-scan-broken
+# Scan inputs reach only scan flops' SI, behind scan_en, which the top's func mode relies on to
+# cut them, and once on a netlist with a gate moved onto a scan input, where it must fail
+bank-scan-isolation:
+	SCAN_DB=$(BANK)/final.odb openroad -no_init -exit $(PROJECT)/scripts/scan_isolation.tcl
+
+bank-scan-isolation-broken:
+	SCAN_DB=$(BANK)/final.odb SCAN_BROKEN_DB=$(BANK)/scan_isolation_broken.odb \
+		openroad -no_init -exit $(PROJECT)/tests/scan_isolation/break.tcl
+	! SCAN_DB=$(BANK)/scan_isolation_broken.odb openroad -no_init -exit $(PROJECT)/scripts/scan_isolation.tcl
+
+bank: bank-final bank-reports bank-views bank-scan bank-scan-broken bank-scan-isolation bank-scan-isolation-broken
 	tclsh $(PROJECT)/scripts/audit_cells.tcl $(CELLS)/approved.txt $(BANK)/final.odb fakeram_256x64
 
 bank-audit: cells

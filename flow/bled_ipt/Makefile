@@ -23,7 +23,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route final bumps handoff scan scan-broken audit report picture route-picture congestion-picture congestion check ci clean
+
+.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco final bumps handoff scan scan-broken audit report picture route-picture pin-density congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -70,25 +71,47 @@ grt: cts
 route: grt
 	$(TOP_ORFS) route
 
-final: route
+flow-final: route
 	$(TOP_ORFS) finish
-	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
+
+# Post-route repair on the routed parasitics, as variant eco of the finished top, whose result
+# is the top of record. Only the nets that the repair changed are routed again. The stage is
+# skipped when the finished top and the script are the ones that it last ran on.
+TOP_ECO_RESULTS := $(TOP)/results/asap7/bled_ipt/eco
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CURDIR)/eco.tcl
+TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/inputs.md5
+
+eco: flow-final
+	@if [ -f $(TOP_ECO_STAMP) ] && [ -f $(TOP_ECO_RESULTS)/6_final.odb ] && \
+		md5sum $(TOP_ECO_INPUTS) | cmp -s - $(TOP_ECO_STAMP); then \
+		echo "eco: inputs unchanged since the last ECO, kept"; \
+	else \
+		rm -f $(TOP_ECO_STAMP) && \
+		$(TOP_ORFS) FLOW_VARIANT=eco clean_finish && \
+		$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_SOURCE=$(TOP_RESULTS) \
+			RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+		md5sum $(TOP_ECO_INPUTS) >$(TOP_ECO_STAMP); \
+	fi
+
+final: eco
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP)/final.spef
 
 # Feed points of the drop analysis, from the floorplan's bumps
 bumps:
 	tclsh $(PROJECT)/scripts/bump_sources.tcl $(TOP_RESULTS)/bumps.csv >$(PROJECT)/signoff/bled_ipt.bumps.toml
 
-# Hand-off views, one corner a session
+# Hand-off views of the top of record, one corner a session
 handoff: final
 	mkdir -p $(TOP)/views
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_slow
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_fast
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_typical
 	cp $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds $(TOP)/views/
 	cp $(PROJECT)/constraints/bled_ipt.sdc $(TOP)/views/
@@ -115,6 +138,12 @@ report:
 
 picture: report
 	$(PYTHON_EXE) $(CURDIR)/picture.py $(TOP)/placed_shapes.txt $(PROJECT)/runs/bled_ipt_place.png 1260
+
+# Signal pins a square micron in 10 um bins of the placed top, as a table and a picture
+pin-density:
+	PIN_DB=$(TOP)/placed.odb PIN_BIN=10 PIN_CSV=$(TOP)/pin_density.csv \
+		openroad -no_init -exit $(PROJECT)/scripts/pin_density.tcl
+	$(PYTHON_EXE) $(PROJECT)/scripts/pin_density.py $(TOP)/pin_density.csv $(PROJECT)/runs/bled_ipt_pin_density.png 20
 
 # Layout picture with the overflow of the last global-route report, CONGESTION_REPORT
 CONGESTION_REPORT ?= $(TOP)/reports/asap7/bled_ipt/base/congestion-5.rpt

@@ -47,25 +47,35 @@ namespace eval fp {
   }
   puts "channels: $count pass-through bits, [expr {3 * $count}] repeaters"
 
-  # Output port buffers
-  # A buffer left in the band drives up to 135 um of wire to its pin on the south or north
+  # Port buffers
+  # An output buffer left in the band drives up to 135 um of wire to its pin on the south or north
   # edge, and the pin then misses the 320 ps slew limit (up to 477 ps). Each one moves to the
   # end of the channel nearest its pin, so that the resizer buffers the run from the band.
   # Packed into the last few rows, their runs to the pins overflowed the routing there, so they are
   # spread over the last 20 um of the channel, one every other row.
   set moved 0
   set stacked [dict create]
+  # The register port's inputs on the north edge had the same problem from the other side:
+  # the external driver reached its buffer in the band over 134 um (up to 439 ps of slew at
+  # SS, run bled_ipt_signoff_2), so their buffers go to the channel end as well.
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [string match pt_out_data* [$bterm getName]]} {
-      continue
-    }
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    if {[string match pt_*_data* [$bterm getName]]} {
       continue
     }
     set pin [$bterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [[$bterm getNet] getFirstOutput]
+    } elseif {[$bterm getIoType] eq "INPUT" && $pin_y > $die_height / 2.0} {
+      set sinks [loads [$bterm getNet]]
+      set driver [expr {[llength $sinks] == 1 ? [lindex $sinks 0] : "NULL"}]
+    } else {
+      continue
+    }
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
     set best_x 0.0
     for {set column 0} {$column < 3} {incr column} {
       set x [expr {[bank_left $column] + $bank_width + $channel_width / 2.0}]
@@ -86,5 +96,5 @@ namespace eval fp {
     $inst setLocation [expr {round(($best_x - $width / 2.0) * $dbu)}] [expr {round($y * $dbu)}]
     incr moved
   }
-  puts "channels: $moved output port buffers moved to the channel ends"
+  puts "channels: $moved port buffers moved to the channel ends"
 }

@@ -91,10 +91,14 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.35
 # Without padding the placer packed the reorder buffers' AO32 read muxes to 95% of 10 um bins
 # and the hashes' XNOR gates beside the register core to 77%, and detailed routing still had
-# 53,500 violations after its second iteration. With one site on each side the densest bin is
-# at 54%.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# 53,500 violations after its second iteration. With one site on each side the densest bin was
+# at 54%, but its 19.6 signal pins a square micron left the router 2,529 violations in three
+# spots (run bled_ipt_route_4). The global placer ignores per-master padding. Two sites a side
+# and an overflow target of 5% bring the densest 10 um bin to 9.4 pins a square micron for 5%
+# more wire length.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bled_ipt/channels.tcl
 # The pins are placed at floorplan, so the placer's first pass without pins does nothing here,
@@ -116,18 +120,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/bled_ipt/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/bled_ipt/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-export SLEW_MARGIN = 10
+# The reorder buffers' select nets ended 30 to 40 ps over the slew limit on routed parasitics
+# at a margin of 10%.
+export SLEW_MARGIN = 20
+# Timing repair may remove buffers, port buffers included, and three scan_out ports ended
+# without one (run bled_ipt_signoff_2).
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing
 # The floorplan stores the stock layer adjustments, so the top's own come in just before
 # global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/bled_ipt/fastroute.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/bled_ipt/edge_straps.tcl
-# The router does not converge in three 20 um spots of the band, where the reorder buffers'
-# multiplexers and the hash gates stand closest (1,790 violations left after ten iterations and
-# falling by 9% an iteration, run bled_ipt_route_3). It stops after iteration 5, so that the
-# layout reaches sign-off with its violations counted there.
-export DETAILED_ROUTE_END_ITERATION = 5
 
 # Final report
 # The flow's own drop analysis stops on the VSS rail along the south edge (PSM-0069), which the

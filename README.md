@@ -40,7 +40,7 @@ timing and power are estimates.
 | Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,970 synthesized, 17,993 final with fill excluded | e2dbbdc, run `ipt_bank_signoff_5`; `make -C flow bank` (audit) |
 | Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,522 synthesized and 39,120 final (fill, taps and the banks not counted) | 4e030c9, run `bled_ipt_signoff_1` (size); e2dbbdc, `make -C flow/bled_ipt audit` |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
-| Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,740 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
+| Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
 | Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 928 or 929 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | e2dbbdc, `make -C flow/bled_ipt scan scan-broken` on run `bled_ipt_route_4` |
 | Bank setup at 1.0 GHz, SS | WNS 0 | -11.4 ps, 9 endpoints (sign-off, after the post-route ECO) | e2dbbdc, runs `ipt_bank_eco_2` and `ipt_bank_signoff_5` |
@@ -52,7 +52,7 @@ timing and power are estimates.
 | Top global-route overflow | 0 | 0 after 12 extra iterations | 3238643, run `bled_ipt_route_2` |
 | Top detailed-route violations | 0 | 2,589 after iteration 5, where the router was stopped; 1,790 after iteration 8 in a run left longer | e2dbbdc, run `bled_ipt_route_4`; 0ee8288, run `bled_ipt_route_3` |
 | Top clock skew and mean insertion, SS / TT / FF | | 105.8 / 96.5 / 91.3 ps, 613 / 462 / 377 ps at the registers; bank clock pins at 339 / 260 / 214 ps | e2dbbdc, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt` |
-| Cells outside the approved list | 0 per level | 0 (bank and top, final) | e2dbbdc, `make -C flow bank` and `make -C flow/bled_ipt audit` |
+| Cells outside the approved list | 0 per level | 0 (bank and top, final); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | e2dbbdc, `make -C flow bank` and `make -C flow/bled_ipt audit` |
 | SLVT share | at most 28% per level | bank 2.4%, top 0.8% (final) | e2dbbdc, `make -C flow bank` and `make -C flow/bled_ipt audit` |
 | Static IR drop | 0.5% bank, 2.5% top | bank 0.23% (sign-off, its own pins as supplies); top VDD 8.17% at bank 2 from the bumps, VSS not computed (south-edge rail cut off) | e2dbbdc, runs `ipt_bank_signoff_5` and `bled_ipt_signoff_2` |
 | Power, workload at TT | | bank 37.9 mW; top 332.7 mW with the eight banks | e2dbbdc, runs `ipt_bank_signoff_5` and `bled_ipt_signoff_2` |
