@@ -53,5 +53,8 @@ signoff: bank top
 ci:
 	.ci/run
 
+# Hand-off package of both levels: make handoff
+include flow/handoff.mk
+
 clean:
 	rm -rf build/*

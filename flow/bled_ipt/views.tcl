@@ -9,6 +9,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Functional mode
+# The SDC's views mode is the flow's less the port drivers, with the test pins free. The chip
+# times this view in function, so the pins get func's values here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
 # write_timing_model counts source latency into the view, and the chip brings its own.
