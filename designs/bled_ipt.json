@@ -76,6 +76,7 @@
       "+test=hash +seed=5",
       "+test=registers +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2",
+      "+test=power_up +seed=9 +verilator+rand+reset+2",
       "+test=backpressure +seed=8",
       "+test=random +seed=1",
       "+test=random +seed=2"

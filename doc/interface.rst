@@ -946,6 +946,9 @@ margin over that.
 * The management side drops ``reg_ack`` and its request level. An access whose request had
   already reached the core synchronizer may still be performed whole by the core. One that had
   not is not performed. The interrupted access gets no ``reg_ack``.
+* While ``mgmt_rst_n`` is low the request level toward the core is held low, whatever state the
+  management side's flops hold before their reset takes effect. A core that leaves its reset
+  first therefore never performs an access from the management side's power-up state.
 * The core side returns to idle through the normal handshake. After the reset the management side
   takes a new request once the synchronized acknowledge is low. A ``reg_req`` held high through
   the reset is then taken as a new access.

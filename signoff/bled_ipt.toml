@@ -50,8 +50,8 @@ to_ns = "workload_end_ns"
 
 [[allow]]
 what = "constant_output"
-names = ["upd_sts_data[14]", "upd_sts_data[15]"]
-reason = "bits 15 and 14 of the update status are zero"
+names = ["upd_sts_data[3]", "upd_sts_data[14]", "upd_sts_data[15]"]
+reason = "bits 15 and 14 of the update status are zero, and so is bit 3, because result codes end at 7"
 
 [[allow]]
 what = "unread_input"
@@ -97,10 +97,3 @@ reason = "held by the management port from the request until the acknowledge; th
 scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "held by the register core until the request drops; the management port captures them on the synchronized acknowledge"
-
-# Bank status
-[[crossing]]
-scheme = "static"
-from = ["u_bank*.sts_data"]
-to = ["u_update.g_slot[*].data"]
-reason = "bit 3 of a bank's status is tied low inside the bank (result codes end at 7), so the bank's view gives that pin no clock"

@@ -1078,6 +1078,7 @@ module bled_ipt_tb;
       "hash": test_hash();
       "registers": test_registers();
       "resets": test_resets();
+      "power_up": test_power_up();
       "backpressure": test_backpressure();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));

@@ -1635,6 +1635,68 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Power-up from a random state
+
+  // Both resets start at power-up with their minimum lengths, so the core leaves
+  // its reset about 16 cycles before the management side takes its own at the
+  // third mgmt_clk edge. No access has been made, so every register of the top
+  // and of every bank must read its reset value, and the banks must then work
+  // on the reset matrices.
+  task automatic test_power_up();
+    key_t keys [$];
+
+    fork
+      begin
+        rst_n = 0;
+        repeat (8) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1;
+      end
+      begin
+        mgmt_rst_n = 0;
+        repeat (4) @(posedge mgmt_clk);
+        #3.0;
+        mgmt_rst_n = 1;
+      end
+    join
+    wait_ports_ready();
+    learn_depth();
+
+    // top registers
+    check_reg(REG_ID, '1, "after power-up");
+    check_reg(REG_CTRL, '1, "after power-up");
+    check_reg(REG_STATUS, '1, "after power-up");
+    check_reg(REG_CONFIG, '1, "after power-up");
+    for (int r = 0; r < HASH_ROWS; r++) begin
+      check_reg(hash_address(r, 0), '1, "after power-up");
+      check_reg(hash_address(r, 1), '1, "after power-up");
+    end
+
+    // bank registers and matrix copies
+    check_counters("after power-up");
+    for (int b = 0; b < BANKS; b++) begin
+      check_reg(bank_address(b, BANK_STATUS), '1, "after power-up");
+      check_reg(bank_address(b, BANK_ERR_INJ), '1, "after power-up");
+      check_reg(bank_address(b, BANK_HL_STATUS), '1, "after power-up");
+      for (int i = 0; i < BANK_MATRIX_ROWS; i++) begin
+        check_reg(bank_address(b, BANK_MAT_BASE + 8'(8 * i)), '1, "after power-up");
+        check_reg(bank_address(b, BANK_MAT_BASE + 8'(8 * i + 4)), '1, "after power-up");
+      end
+    end
+
+    // a few entries in every bank
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        keys.push_back(fresh_key_in_bank(b));
+        push_update(OP_INSERT, keys[$], random_payload());
+      end
+    end
+    drain(20000, "inserts after power-up");
+    lookup_list(keys, 1);
+    drain(20000, "lookups after power-up");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Backpressure and the order of a delete against buffered answers
 
   task automatic test_backpressure();

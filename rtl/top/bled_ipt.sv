@@ -116,6 +116,7 @@ module bled_ipt
   // registers and configuration bus
   logic [HASH_ROWS-1:0][KEY_W-1:0]         hash_rows;
   logic                                    request_level;
+  logic                                    request_to_core;
   logic                                    held_write;
   logic [15:2]                             held_addr;
   logic [31:0]                             held_wdata;
@@ -358,6 +359,11 @@ module bled_ipt
     .core_rdata   (core_rdata)
   );
 
+  // The management side's flops take their reset only at the third mgmt_clk edge, and the
+  // core may leave its own reset before that. The request level is held low while mgmt_rst_n
+  // is low, so that the core never performs an access from the management side's power-up state.
+  assign request_to_core = request_level & mgmt_rst_n;
+
   ipt_register_core #(
     .ROB_DEPTH(ROB_DEPTH)
   ) u_registers (
@@ -365,7 +371,7 @@ module bled_ipt
     .reset           (core_reset),
     .reset_early     (core_reset_early),
     .scan_en         (scan_en),
-    .request_level   (request_level),
+    .request_level   (request_to_core),
     .held_write      (held_write),
     .held_addr       (held_addr),
     .held_wdata      (held_wdata),

@@ -206,8 +206,10 @@ module ipt_update_dispatcher
 
   // status slots, one per bank; the bank field is filled in on the way out
   for (genvar b = 0; b < BANKS; b++) begin : g_slot
-    logic                     slot_clk;
-    logic [STATUS_SLOT_W-1:0] data;
+    logic               slot_clk;
+    logic [2:0]         result;
+    logic [MOVES_W-1:0] moves;
+    logic               uncorrectable;
 
     ipt_clock_gate u_slot_gate (
       .clk      (clk),
@@ -218,10 +220,13 @@ module ipt_update_dispatcher
     );
 
     always_ff @(posedge slot_clk) begin
-      data <= {bank_sts_data[b][STS_UNCORR_BIT], bank_sts_data[b][STS_BANK_LSB-1:0]};
+      result <= bank_sts_data[b][2:0];
+      moves <= bank_sts_data[b][STS_MOVES_LSB +: MOVES_W];
+      uncorrectable <= bank_sts_data[b][STS_UNCORR_BIT];
     end
 
-    assign slot_data[b] = data;
+    // Result codes end at 7, so bit 3 of the result is always zero and is not registered.
+    assign slot_data[b] = {uncorrectable, moves, 1'b0, result};
   end
 
   // order queue of one-hot banks
