@@ -4,8 +4,9 @@ Bled-IPT design review
 The plan was reviewed twice before design work, by reading it against the Bled-IPT partition
 hand-off sheet and working concrete cases through it. Findings R1 to R10 came from the first
 review and cases S1 to S5 from the second. Each case below held for the plan as it then stood.
-Case T1 came later from the placed timing of the top. Its change was checked by the testbench
-and the throughput model, and has not had a separate review by reviewers who had no part in it.
+Case T1 came later from the placed timing of the top, and cases T2 to T6 from the top's first
+routed layout and its sign-off. Their changes were checked by the testbench, the throughput model
+and the runs named, and have not had a separate review by reviewers who had no part in them.
 The fixes are in the implementation plan and in *Bled-IPT interface*. The Status column names the
 run that decides each case until its result is recorded.
 
@@ -172,3 +173,49 @@ run that decides each case until its result is recorded.
      - Latency run (``lookup_latency`` 11), workload run (``lookups_per_cycle``), top placement
        timing.
      - ``+test=latency``, ``+test=workload``, top placement
+   * - T2
+     - The reorder buffers' AO32 read multiplexers and the hash gates were packed at 19.6 signal
+       pins per square micron in three 20 um spots of the band, and detailed routing left 2,589
+       violations there while the band's ends stood empty.
+     - high
+     - Two sites of padding a side in global placement and a 5% overflow target. The densest
+       10 um bin is then at 10.5 pins per square micron.
+     - Pin density map after placement, detailed routing of the top.
+     - ``runs/bled_ipt_pin_density.png``, top routing run
+   * - T3
+     - The stock tree put the clock gates on a shallow tree and the ungated registers on an
+       eight-level one, balanced with delay buffers, so the two drifted apart across corners.
+       91 register clock pins missed the 60 ps slew limit at TT and 27 port registers the 50 ps
+       port skew.
+     - medium
+     - Trunk, band taps and a buffer behind each clock gate are placed before the tree builder,
+       so gated and ungated branches have one shape. Slow leaves are split after the tree.
+     - Clock report at each corner, sign-off ``clocks``.
+     - top clock report and sign-off run
+   * - T4
+     - The south-edge VSS rail had no via, and VDD dropped 8.17% at bank 2, 25 mV of it in the
+       M9 and M8 mesh and 25 mV along the banks' 0.12 um M5 pin straps.
+     - high
+     - A mesh of 1.92 um straps at 5.85 um pitch aligned to the bank rows' middles, taller via
+       stacks on the bank pins, bumps tied to the banks, vias copied to the south rail. The
+       drop is judged with the specification's 3 mW per SRAM.
+     - Sign-off ``grid`` and ``ir`` on the rebuilt grid, drop maps.
+     - sign-off ``grid`` and ``ir``
+   * - T5
+     - From a power-up state with the management side's request level high, the core left its
+       reset first and performed a register write from the random held data (bank 7's matrix
+       copy changed, lookups then missed).
+     - high
+     - The request level toward the core is held low while ``mgmt_rst_n`` is low.
+     - Directed run with both resets at their minimum length from a random start, gate-level
+       runs from random starts.
+     - ``+test=power_up``, ``signoff`` gatesim
+   * - T6
+     - The bank's timing view checks ``scan_in`` against ``clk`` in ``func``, so a scan input
+       over a long net into a bank failed setup by 116 ps at the top.
+     - medium
+     - ``func`` cuts paths through the banks' ``scan_in`` pins on a structural proof that they
+       reach only SI pins behind ``scan_en``, and ``shift`` times them.
+     - ``make -C flow bank-scan-isolation`` and its broken copy, sign-off ``slack`` in both
+       modes.
+     - scan isolation proof, sign-off ``slack``

@@ -463,6 +463,41 @@ bank and top registers meet within 30 ps across the crossbars. The macros' clock
 register tree, not a separate tree. ``mgmt_clk`` enters at the north centre and serves only the
 management side of the register block.
 
+The trunk is placed before the tree builder runs: a root buffer at the pin, a repeater halfway up
+the middle channel and a band buffer at the band centre, which drives one tap for each eighth of
+the band and one for each end column. Every register and clock gate moves to the tap of its
+slice, and each clock gate gets a strong buffer beside its gated output, so a gated branch has
+the shape of an ungated one (tap, tree, gate or buffer, tree). The builder then balances the
+taps' trees. The bank branch hangs on the root beside the trunk, and clock nets whose slowest pin
+is over 50 ps at SS are split in two after the tree. The bank branch sets a floor: the banks'
+pins need the clock about 286 ps before the top's register mean, and the branch takes about
+280 ps at SS, so the top's insertion cannot fall much under 550 ps there.
+
+.. list-table:: Top clock tree targets
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Mean insertion at the registers
+     - Register skew
+     - Port registers against the mean
+   * - SS
+     - about 550 ps
+     - 60 ps
+     - within 50 ps
+   * - TT
+     - about 410 ps
+     - 50 ps
+     - within 50 ps
+   * - FF
+     - about 330 ps
+     - 45 ps
+     - within 50 ps
+
+Most hold buffers sit on the 576 pass-through stage 1 inputs, whose registers are clocked later
+than the mean that the port budgets count from, and on scan inputs between branches. The target
+is at most 1,500 hold buffers, which needs the west end column's tap to run early.
+
 Both domains use synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Each
 reset pin goes to a two-flop synchronizer with asynchronous assertion (``ipt_reset_sync``), then
 through two plain flops whose output is the domain's synchronous reset. Assertion therefore

@@ -43,10 +43,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Each bank draws 20.91 mW in the drop analysis: its six SRAMs at the specification's 3 mW per
+# macro at full read rate, and its logic's 2.91 mW from the bank's own power run
+# (ipt_bank_signoff_5). The SRAM's Liberty has only a typical view, so its own figure is an
+# estimate that the specification replaces.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+macro_mw.ipt_bank = 20.91
 
 [[allow]]
 what = "constant_output"

@@ -1,4 +1,4 @@
-# Clock root and bank clock branch after the tree
+# Bank clock branch, clock leaves and balance after the tree
 
 source [file join [file dirname [info script]] geometry.tcl]
 
@@ -46,6 +46,23 @@ proc lengthen_chain {block chain master x y} {
   clock_buffer $block $master ${chain}_delay_$index $feed $link $x $y
 }
 
+# One more delay buffer between the root net and the register trunk
+proc delay_registers {block root_net master x y} {
+  set index 0
+  while { [$block findInst clk_registers_delay_$index] ne "NULL" } {
+    incr index
+  }
+  set net [clock_net $block clk_registers_$index]
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isOutputSignal] || [string match clk_banks_delay_* [[$iterm getInst] getName]] } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  clock_buffer $block $master clk_registers_delay_$index $root_net $net $x $y
+}
+
 # Buffers
 set strong ""
 set small ""
@@ -80,18 +97,15 @@ if { ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.
 set bank_insertion [expr {($shortest + $longest) / 2.0}]
 puts [format "Bank clock: insertion %.1f to %.1f ps in the slow view, %.1f ps taken" $shortest $longest $bank_insertion]
 
-# Clock root buffer at the pin
-# It drives the wire up the middle channel, and the register tree and the bank branch hang on
-# it in parallel. Each starts with a delay chain, so that either can be moved later than the
-# other.
-set root_net [clock_net $block clk_root]
-set register_head [clock_net $block clk_registers]
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-  $iterm connect $register_head
+# Clock root
+# The root buffer that pre_cts placed at the pin drives the trunk up the middle channel. The
+# bank branch hangs on its net beside the trunk, and either side can be made later by a
+# buffer at its head.
+set root_buffer [$block findInst clk_root_buffer]
+if { $root_buffer eq "NULL" } {
+  error "post_cts: no clk_root_buffer, which pre_cts places at the pin"
 }
-clock_buffer $block $strong clk_root_buffer $clock_net $root_net $pin_x [expr {$small_height}]
-clock_buffer $block $small clk_registers_delay_0 $root_net $register_head $pin_x $pin_y
+set root_net [[$root_buffer findITerm Y] getNet]
 
 # Bank clock branch
 # A trunk buffer in the middle of the band feeds a spine buffer in each half, and each spine
@@ -99,7 +113,7 @@ clock_buffer $block $small clk_registers_delay_0 $root_net $register_head $pin_x
 set band_middle [expr {($fp::band_bottom + $fp::band_top) / 2.0 * $dbu}]
 set trunk_net [clock_net $block clk_banks_trunk]
 set chain_head [clock_net $block clk_banks_head]
-clock_buffer $block $small clk_banks_delay_0 $root_net $chain_head $pin_x [expr {$pin_y - $small_height}]
+clock_buffer $block $strong clk_banks_delay_0 $root_net $chain_head $pin_x [expr {$pin_y - $small_height}]
 clock_buffer $block $strong clk_banks_trunk_buffer $chain_head $trunk_net [expr {$fp::die_center * $dbu}] $band_middle
 
 set bank_pins {}
@@ -130,7 +144,7 @@ foreach side {west east} {
     set y [expr {[$box yMin] < $band_middle ? [$box yMax] + $small_height : [$box yMin] - 2 * $small_height}]
     set leaf_net [clock_net $block clk_${bank}]
     $iterm connect $leaf_net
-    clock_buffer $block $small clk_${bank}_buffer $spine_net $leaf_net $x $y
+    clock_buffer $block $strong clk_${bank}_buffer $spine_net $leaf_net $x $y
     lappend bank_pins "$bank/[[$iterm getMTerm] getName]"
   }
 }
@@ -151,6 +165,106 @@ if { ![llength $register_pins] } {
 }
 set_propagated_clock [all_clocks]
 
+# Clock nets over the slew limit
+# Gated nets whose registers the placer spread over 100 um and more, and the tall clusters of
+# the end columns, left wires long enough to pass 60 ps of slew at the clock pins. A clock net
+# whose worst pin is over 50 ps at the slow corner is split along its longer side, and the far
+# half gets a copy of its buffer on the same parent net, so that both halves keep the same
+# number of levels. The 10 ps below the typical-corner limit are kept for routed wires.
+proc leaf_centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+set leaf_slew_limit 50.0
+set split_count 0
+while { [$block findInst clk_leaf_split_$split_count] ne "NULL" } {
+  incr split_count
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set splits {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]
+         || [regexp {^clk_(root|channel|band|banks)_} [[$driver getInst] getName]] } {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set loads {}
+        break
+      }
+      if { [[$iterm getMTerm] getName] ne "CLK" } {
+        # The tree builder's dummy loads stay with the original buffer.
+        set output [[$iterm getInst] findITerm Y]
+        if { $output eq "NULL" } {
+          set loads {}
+          break
+        }
+        if { [$output getNet] eq "NULL" } {
+          continue
+        }
+      }
+      lappend loads $iterm
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if { [llength $loads] >= 2 && $worst > $leaf_slew_limit } {
+      lappend splits [list $net $driver $loads]
+    }
+  }
+  if { ![llength $splits] } {
+    break
+  }
+  foreach split $splits {
+    lassign $split net driver loads
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set ordered [lsort -integer -command [list apply {{index a b} {
+      expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
+    }} $index] $loads]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    set copy_net [clock_net $block clk_leaf_split_${split_count}_net]
+    set copy [odb::dbInst_create $block [[$driver getInst] getMaster] clk_leaf_split_$split_count]
+    [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[leaf_centroid $far]
+    $copy setPlacementStatus PLACED
+    incr split_count
+  }
+  puts "Clock leaves: pass $pass split [llength $splits] nets"
+}
+
+
 # Balance
 # The banks' registers should see the clock when the top's registers do, on the mean. Each
 # round lengthens the chain of the side that is early by one buffer.
@@ -160,13 +274,13 @@ for {set round 0} {$round < 16} {incr round} {
   set bank_mean [expr {[mean_arrival $bank_pins] + $bank_insertion}]
   puts [format "Bank clock: round %d, bank registers %.1f ps, top registers %.1f ps" \
     $round $bank_mean $register_mean]
-  if { abs($bank_mean - $register_mean) <= 12.0 } {
+  if { abs($bank_mean - $register_mean) <= 20.0 } {
     break
   }
   if { $bank_mean < $register_mean } {
     lengthen_chain $block clk_banks $small $pin_x [expr {$pin_y - (2 + $round) * $small_height}]
   } else {
-    lengthen_chain $block clk_registers $small $pin_x [expr {$pin_y + (1 + $round) * $small_height}]
+    delay_registers $block $root_net $small $pin_x [expr {(3 + $round) * $small_height}]
   }
 }
 set spread {}
