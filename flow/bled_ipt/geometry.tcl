@@ -45,7 +45,9 @@ namespace eval fp {
     }
     set band_rows [expr {$cell_area / ($::env(BAND_UTILIZATION) / 100.0) / $bank_span}]
     set band_height [expr {max(20.0, $band_rows + 2 * $::env(MACRO_ROWS_HALO_Y))}]
-    set die_height [snap_up [expr {2 * $bank_height + $band_height}] $row_height]
+    # An even number of rows puts VSS rails on both edges, and the grid's south-edge vias are
+    # copied from the north edge's (bumps.tcl).
+    set die_height [snap_up [expr {2 * $bank_height + $band_height}] [expr {2 * $row_height}]]
     set die_width [snap_up [expr {1.5 * $die_height}] $site_width]
   }
   set band_height [expr {$die_height - 2 * $bank_height}]

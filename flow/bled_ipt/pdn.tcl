@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set mesh_width 1.92
 set row_middle [expr {$fp::bank_height / 2.0}]
 set row_distance [expr {$fp::die_height - $fp::bank_height}]
-set mesh_pairs [expr {round($row_distance / (2 * ($mesh_width + 1.0)))}]
+set mesh_pairs [expr {int($row_distance / (2 * ($mesh_width + 1.0)))}]
 set mesh_pitch [expr {floor($row_distance / $mesh_pairs * 1000.0) / 1000.0}]
 set mesh_spacing [expr {floor(($mesh_pitch / 2.0 - $mesh_width) * 1000.0) / 1000.0}]
 if {$mesh_spacing < 1.0} {
