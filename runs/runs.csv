@@ -31,3 +31,6 @@ bled_ipt_route_3,0ee8288,route,,,,0,1790,
 ipt_bank_signoff_5,e2dbbdc,signoff,-11.4,-32.5,-0.26,0,0,2882
 bled_ipt_route_4,e2dbbdc,final,,,,0,2589,6613
 bled_ipt_signoff_2,e2dbbdc,signoff,-116.3,-3883,5.6,0,2589,6613
+bled_ipt_place_3,0e16a62,place,,,,,,
+bled_ipt_grt_2,0e16a62,grt,-65.8,-73.1,15.0,0,,
+bled_ipt_route_5,0e16a62,route,,,,0,16,
