@@ -1637,6 +1637,66 @@
   // ---------------------------------------------------------------------------
   // Power-up from a random state
 
+  // A write whose request is cut off by a management reset before the core can
+  // have sampled it is not performed and gets no reg_ack. The reset falls a
+  // tenth of a clk cycle after the mgmt_clk edge that first samples reg_req, so
+  // no clk edge lies between the two, and it is held for its minimum of four
+  // mgmt_clk cycles. The watch for reg_ack runs through the reset and the 12
+  // mgmt_clk cycles in which an access would have completed.
+  task automatic reset_before_crossing();
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] old_data;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int acks;
+    longint sampled_cycle;
+    register_read_t expected;
+
+    address = bank_address(random_below(BANKS), BANK_ERR_INJ);
+    expected = model.reg_read(address);
+    old_data = expected.data;
+    value = $urandom() & 32'h0003_ff7f;
+    if (value == old_data) begin
+      value = value ^ 32'h1;
+    end
+
+    // let the last access's handshake return
+    mgmt_cycles(12);
+
+    acks = 0;
+    fork
+      u_reg.access(1, address, value, data, error, aborted);
+      begin
+        @(posedge reg_req);
+        @(posedge mgmt_clk);
+        sampled_cycle = cycle;
+        #(period_ns * 0.1);
+        mgmt_rst_n = 0;
+        check(cycle == sampled_cycle, "the management reset fell after a clk edge that could sample the request");
+        #40.0;
+        mgmt_rst_n = 1;
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge mgmt_clk);
+        repeat (16) begin
+          @(posedge mgmt_clk);
+          if (reg_ack) begin
+            acks++;
+          end
+        end
+      end
+    join
+
+    check(aborted && acks == 0, $sformatf("write of %h to 0x%04h cut off by a management reset got %0d reg_ack",
+                                          value, address, acks));
+    read_reg(address, data);
+    check(data == old_data, $sformatf("0x%04h reads %h after a management reset cut off its write of %h, expected %h",
+                                      address, data, value, old_data));
+  endtask
+
   // Both resets start at power-up with their minimum lengths, so the core leaves
   // its reset about 16 cycles before the management side takes its own at the
   // third mgmt_clk edge. No access has been made, so every register of the top
@@ -1694,6 +1754,9 @@
     drain(20000, "inserts after power-up");
     lookup_list(keys, 1);
     drain(20000, "lookups after power-up");
+
+    // a write that a management reset cuts off before it crosses
+    reset_before_crossing();
   endtask
 
   // ---------------------------------------------------------------------------
