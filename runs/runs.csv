@@ -34,3 +34,5 @@ bled_ipt_signoff_2,e2dbbdc,signoff,-116.3,-3883,5.6,0,2589,6613
 bled_ipt_place_3,0e16a62,place,,,,,,
 bled_ipt_grt_2,0e16a62,grt,-65.8,-73.1,15.0,0,,
 bled_ipt_route_5,0e16a62,route,,,,0,16,
+bled_ipt_route_6,aed1189,final,-80.1,-184.8,15.0,0,0,
+bled_ipt_signoff_3,aed1189,signoff,-74.6,-11850,-0.30,0,0,

@@ -102,3 +102,10 @@ reason = "held by the management port from the request until the acknowledge; th
 scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "held by the register core until the request drops; the management port captures them on the synchronized acknowledge"
+
+# Management reset into the core's request synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_registers.u_request_sync.sync_stage"]
+reason = "mgmt_rst_n holds the request level toward the core low while it is asserted; it can only pull the synchronizer's input low asynchronously, and the level rises again only from the management side's request flop after the reset ends"

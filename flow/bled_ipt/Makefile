@@ -24,7 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 .NOTPARALLEL:
 
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco final bumps handoff scan scan-broken audit report picture route-picture pin-density congestion-picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco final bumps handoff scan scan-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -74,9 +74,11 @@ route: grt
 flow-final: route
 	$(TOP_ORFS) finish
 
-# Post-route repair on the routed parasitics, as variant eco of the finished top, whose result
-# is the top of record. Only the nets that the repair changed are routed again. The stage is
-# skipped when the finished top and the script are the ones that it last ran on.
+# Post-route repair on the routed parasitics, as variant eco of the finished top. Only the nets
+# that the repair changed are routed again. The stage is skipped when the finished top and the
+# script are the ones that it last ran on. It has not yet run to its end on a top (run 11 lost
+# it to memory during its routing), so the top of record is the finished top and the ECO stays
+# outside 'final' for now.
 TOP_ECO_RESULTS := $(TOP)/results/asap7/bled_ipt/eco
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CURDIR)/eco.tcl
 TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/inputs.md5
@@ -94,11 +96,11 @@ eco: flow-final
 		md5sum $(TOP_ECO_INPUTS) >$(TOP_ECO_STAMP); \
 	fi
 
-final: eco
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP)/final.odb
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP)/final.spef
+final: flow-final
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
 
 # Feed points of the drop analysis, from the floorplan's bumps
 bumps:
@@ -107,11 +109,11 @@ bumps:
 # Hand-off views of the top of record, one corner a session
 handoff: final
 	mkdir -p $(TOP)/views
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_slow
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_fast
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_typical
 	cp $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds $(TOP)/views/
 	cp $(PROJECT)/constraints/bled_ipt.sdc $(TOP)/views/
@@ -144,6 +146,18 @@ pin-density:
 	PIN_DB=$(TOP)/placed.odb PIN_BIN=10 PIN_CSV=$(TOP)/pin_density.csv \
 		openroad -no_init -exit $(PROJECT)/scripts/pin_density.tcl
 	$(PYTHON_EXE) $(PROJECT)/scripts/pin_density.py $(TOP)/pin_density.csv $(PROJECT)/runs/bled_ipt_pin_density.png 20
+
+# Drop maps of both rails from a sign-off run's ir check: make -C flow/bled_ipt drop-maps SIGNOFF_RUN=...
+SIGNOFF_RUN ?= $(BUILD)/signoff/bled_ipt
+
+drop-maps:
+	OUTLINE_DB=$(TOP)/final.odb openroad -no_init -no_splash -exit $(PROJECT)/scripts/macro_outline.tcl \
+		| grep '^u_bank' >$(TOP)/bank_outline.csv
+	for net in VDD VSS; do \
+		$(PYTHON_EXE) $(PROJECT)/scripts/drop_map.py $(SIGNOFF_RUN)/ir/$$net.voltage.csv \
+			$(PROJECT)/runs/bled_ipt_drop_$$net.png --net $$net --scale-mv 17.5 --um-per-pixel 1.0 \
+			--outline $(TOP)/bank_outline.csv || exit 1; \
+	done
 
 # Layout picture with the overflow of the last global-route report, CONGESTION_REPORT
 CONGESTION_REPORT ?= $(TOP)/reports/asap7/bled_ipt/base/congestion-5.rpt

@@ -8,17 +8,20 @@ up to 32 moves, and a register port on its own clock controls the table. A 576-b
 bus crosses the block in two flop stages. The block is built on ASAP7 with the yield-approved
 cell list at 1.0 GHz.
 
-**Status: not signed off.** The RTL is frozen at commit 2baed03. Both levels are routed to GDS
-and have had a whole `signoff` run. The bank, after a post-route ECO, gives SIGNOFF OPEN (run
-`ipt_bank_signoff_5`): 26 checks pass, and setup by 11.4 ps and hold by 0.26 ps are open. The
-top's detailed routing does not converge in three crossbar spots of its band, so it was stopped
-after iteration 5 with 2,589 violations (run `bled_ipt_route_4`), and its whole run
-(`bled_ipt_signoff_2`) fails on those shorts in routing, DRC and LVS, on setup (-116 ps, 237
-endpoints at SS), on slew along the bank scan nets, on a south-edge VSS rail without vias and on
-8 status flops that a constant bank pin leaves unconstrained. Flat timing across both levels has
-run (`runs/bled_ipt_flat_timing.txt`). What is still short is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS. The bank of record gives SIGNOFF OPEN
+(run `ipt_bank_signoff_5`): 26 checks pass, and setup by 11.4 ps and hold by 0.26 ps are open. Its
+fix (the clear request registered at the pin, a faster tree and in-place flavour swaps) gave
+SIGNOFF PASS on a build whose pins had moved, so it is not the bank of record yet. The top's run 11
+(commit aed1189, RTL of commit e50296d) now routes without a violation, and its sign-off
+(`bled_ipt_signoff_3`) passes routing, LVS, the grid, static drop (1.81% worst rail), gatesim on
+both netlists, crossings (with the reset entry added since), constraints and power. It fails setup
+at SS (-74.6 ps, 363 endpoints), output setup on scan outputs, a 0.3 ps hold miss, port skew and
+clock-pin slew of the new tap tree, and slew on the top's scan-chain ends. The post-route ECO that
+would repair setup on routed parasitics was lost to memory before its routing ended. Flat timing,
+DRC and the levels check of this top are listed with their state in `runs/bled_ipt_signoff_3.rst`.
+What is still short is listed in `signoff/pending`.
 
-![Routed top with the router's remaining violations in magenta: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
+![Routed top of run 11 without router violations: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
 ## Targets and measured results
 
@@ -38,26 +41,26 @@ timing and power are estimates.
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,970 synthesized, 17,993 final with fill excluded | e2dbbdc, run `ipt_bank_signoff_5`; `make -C flow bank` (audit) |
-| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,522 synthesized and 39,120 final (fill, taps and the banks not counted) | 4e030c9, run `bled_ipt_signoff_1` (size); e2dbbdc, `make -C flow/bled_ipt audit` |
+| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 42,243 placed in run 11 (5,818 hold buffers, fill, taps and the banks not counted) | aed1189, `make -C flow/bled_ipt audit` |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
-| Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 928 or 929 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | e2dbbdc, `make -C flow/bled_ipt scan scan-broken` on run `bled_ipt_route_4` |
+| Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | aed1189, `make -C flow/bled_ipt scan scan-broken` on run 11 |
 | Bank setup at 1.0 GHz, SS | WNS 0 | -11.4 ps, 9 endpoints (sign-off, after the post-route ECO) | e2dbbdc, runs `ipt_bank_eco_2` and `ipt_bank_signoff_5` |
 | Bank hold, FF | WNS 0 | -0.26 ps, 1 endpoint (sign-off, func and shift) | e2dbbdc, run `ipt_bank_signoff_5` |
 | Bank clock skew and mean insertion, SS / TT / FF | | 60.4 / 48.0 / 42.5 ps, 300 / 222 / 177 ps at the registers | e2dbbdc, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
 | Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | e2dbbdc, runs `ipt_bank_eco_2` and `ipt_bank_signoff_5` |
-| Top setup at 1.0 GHz, SS | WNS 0 | -116.3 ps, 237 endpoints, TNS -3.88 ns (sign-off, banks by their views); worst a scan input into bank 3, then lookup keys into the reorder buffers and clock-gate enables | e2dbbdc, run `bled_ipt_signoff_2` |
-| Top hold, FF | WNS 0 | met in every mode (sign-off) | e2dbbdc, run `bled_ipt_signoff_2` |
-| Top global-route overflow | 0 | 0 after 12 extra iterations | 3238643, run `bled_ipt_route_2` |
-| Top detailed-route violations | 0 | 2,589 after iteration 5, where the router was stopped; 1,790 after iteration 8 in a run left longer | e2dbbdc, run `bled_ipt_route_4`; 0ee8288, run `bled_ipt_route_3` |
-| Top clock skew and mean insertion, SS / TT / FF | | 105.8 / 96.5 / 91.3 ps, 613 / 462 / 377 ps at the registers; bank clock pins at 339 / 260 / 214 ps | e2dbbdc, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt` |
-| Cells outside the approved list | 0 per level | 0 (bank and top, final); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | e2dbbdc, `make -C flow bank` and `make -C flow/bled_ipt audit` |
-| SLVT share | at most 28% per level | bank 2.4%, top 0.8% (final) | e2dbbdc, `make -C flow bank` and `make -C flow/bled_ipt audit` |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% (sign-off, its own pins as supplies); top VDD 8.17% at bank 2 from the bumps, VSS not computed (south-edge rail cut off) | e2dbbdc, runs `ipt_bank_signoff_5` and `bled_ipt_signoff_2` |
-| Power, workload at TT | | bank 37.9 mW; top 332.7 mW with the eight banks | e2dbbdc, runs `ipt_bank_signoff_5` and `bled_ipt_signoff_2` |
+| Top setup at 1.0 GHz, SS | WNS 0 | -74.6 ps, 363 endpoints, TNS -11.85 ns (sign-off, banks by their views); lookup keys into the reorder buffers, schedulers' picks, bank answers into clock-gate enables | aed1189, run `bled_ipt_signoff_3` |
+| Top hold, FF | WNS 0 | -0.30 ps, 1 endpoint on a reset path (sign-off, func and shift) | aed1189, run `bled_ipt_signoff_3` |
+| Top global-route overflow | 0 | 0 after 20 extra iterations | aed1189, run `bled_ipt_signoff_3` (run 11) |
+| Top detailed-route violations | 0 | 0 after iteration 7; sign-off routing and LVS pass | aed1189, runs `bled_ipt_route_6` and `bled_ipt_signoff_3` |
+| Top clock skew and mean insertion, SS / TT / FF | | 235.7 / 187.5 / 163.6 ps, 589 / 447 / 365 ps at the registers (tap tree); bank clock pins at 308 / 239 / 199 ps | aed1189, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt` |
+| Cells outside the approved list | 0 per level | 0 (bank of record; top run 11, 42,243 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | e2dbbdc, `make -C flow bank`; aed1189, `make -C flow/bled_ipt audit` |
+| SLVT share | at most 28% per level | bank 2.4%, top 1.5% (final) | e2dbbdc, `make -C flow bank`; aed1189, `make -C flow/bled_ipt audit` |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.20% VDD / VSS (its own pins as supplies); top 1.81% / 1.78% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png`, `runs/ipt_bank_drop_VDD.png` and their VSS twins | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, run `bled_ipt_signoff_3` |
+| Power, workload at TT | | bank 37.9 mW on its own workload; the top's power check counts each bank at 20.91 mW | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, run `bled_ipt_signoff_3` |
 | Flat timing across the levels | WNS 0 | setup -171.4 / -66.8 / -5.4 ps at SS / TT / FF (func; worst a scan input into a bank's first scan flop), hold +26.3 / +19.7 / +7.7 ps; shift mode met | e2dbbdc, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF OPEN, 26 checks pass, slack open; top SIGNOFF FAIL, 16 checks pass, levels open, and gatesim, structure, crossings, grid, routing, ir, drc, lvs, slack, clocks, electrical and constrained fail (structure and crossings pass since, with their entries) | e2dbbdc, runs `ipt_bank_signoff_5`, `bled_ipt_signoff_2` and `bled_ipt_cross` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF OPEN, 26 checks pass, slack open; top not signed off: routing, LVS, grid, ir, gatesim, equiv, constrained, power, sdc and exceptions pass, and slack, clocks, electrical and crossings (passing since with the reset entry, run `bled_ipt_cross_2`) fail | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, runs `bled_ipt_signoff_3` and `bled_ipt_cross_2` |
 
 The bank figures come from the committed flow (commit e2dbbdc), which keeps the RTL's registers
 through synthesis and ends with the post-route ECO. The top was placed, its tree built and its
