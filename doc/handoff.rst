@@ -5,11 +5,12 @@ Bled-IPT is the NIC's remote-page translation table: a top level ``bled_ipt`` wi
 ``ipt_bank`` partitions on ASAP7, built for a 1.0 GHz core clock and a 100 MHz management clock.
 These notes are for the chip team that places the block.
 
-**The block is not signed off.** Every figure below names the run it comes from. The layout in
-the package is the layout of record: the top of run ``bled_ipt_route_4`` (commit e2dbbdc), whose
-router was stopped with 2,589 violations in the band, and the bank after its post-route ECO (run
-``ipt_bank_eco_2``). Its setup, drop and routing misses are listed under open items, and the
-package will be written again from the next top run.
+**The block is not signed off.** Every figure below names the run it comes from. The layout of
+record is now the top of run 11 (commit aed1189, sign-off run ``bled_ipt_signoff_3``), which
+routes without a violation, and the bank after its post-route ECO (run ``ipt_bank_eco_2``). The
+package has not yet been written from run 11. Where a section below names run
+``bled_ipt_route_4`` (run 9), its figures describe the earlier package, and they will be renewed
+when ``make handoff`` runs on the layout of record.
 
 Package
 -------
@@ -256,19 +257,19 @@ bump given as five points 4 um apart along its strap.
      - 0.23%, limit 0.5%
      - ``ipt_bank_signoff_5``
 
-The grid is redesigned from the drop analysis, with M6 and M7 straps over the banks, and the
-next top run will replace the figures in this placeholder:
+The grid was redesigned from the drop analysis (record ``bled_ipt_grid_1``). Run 11 measured:
 
-**Placeholder: figures of the next top run**
+=====================================  ==================================================
+Figure                                 Value (run ``bled_ipt_signoff_3``)
+=====================================  ==================================================
+``VDD`` drop                           1.81%, 12.70 mV at ``u_bank2`` (287.7, 65.5) um
+``VSS`` drop                           1.78%, 12.49 mV at ``u_bank2`` (287.5, 65.5) um
+Router violations, LVS shorts          0 and 0
+Setup at SS, hold at FF                -74.6 ps (363 endpoints), -0.30 ps (1 endpoint)
+=====================================  ==================================================
 
-=====================================  =======================
-Figure                                 Value
-=====================================  =======================
-``VDD`` drop                           to be measured
-``VSS`` drop                           to be measured
-Router violations, LVS shorts          to be measured
-Setup at SS, hold at FF                to be measured
-=====================================  =======================
+Each bank counts 20.91 mW there: six SRAMs at the specification's 3 mW per macro at full read
+rate and 2.91 mW of logic from the bank's own power run.
 
 Cells, scan and clock gating
 ----------------------------
@@ -381,17 +382,12 @@ Every miss stands in ``signoff/pending`` with its figure. For the chip these mat
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-Top routing                            2,589 router violations and 73 LVS shorts in three spots
-                                       of the band; 205 DRC markers there
-Top grid                               south-edge ``VSS`` rail without vias (133 shapes cut off),
-                                       ``VDD`` drop 8.17%
-Top setup                              -116.3 ps at SS, 237 endpoints; bank scan nets with 0.62 ns
-                                       of slew and three unbuffered ``scan_out`` ports
-Top clocks                             clock-pin slew 156.8 ps at TT against 60, port-register
-                                       skew 59.4 ps against 50
+Top setup                              -74.6 ps at SS, 363 endpoints, TNS -11.85 ns (run 11);
+                                       output setup -77.0 ps on scan outputs; hold -0.30 ps
+Top clocks                             port-register skew 85.5 ps at SS against 50, clock-pin
+                                       slew 85.3 ps at TT against 60
+Top scan-end slew                      55 pins over 0.32 ns at SS, worst ``scan_out[32]`` 0.94 ns
 Bank                                   setup -11.4 ps (9 endpoints), hold -0.26 ps (1 endpoint)
-Gate-level runs                        five runs fail on the top's synthesized netlist from one
-                                       random start; the final netlist passes
 =====================================  ==========================================================
 
 Rebuilding
