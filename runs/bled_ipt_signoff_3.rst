@@ -100,3 +100,7 @@ fails on that chain (33) as it should (``make -C flow/bled_ipt scan scan-broken`
 7,508 of 7,516 flops on chains, the other eight being synchronizer stages. The clock-gating
 report (``runs/bled_ipt_gating.txt``) counts 80.4% of registers behind a gate, 94.8% without the
 pass-through stages, and lists 93 enabled registers without a gate as a finding.
+
+Flat timing across both levels (``runs/bled_ipt_flat_timing.txt``) read setup -90.5 ps at SS in
+func with 391 endpoints (run 9: -171.4 ps), +12.3 ps at TT and +73.3 ps at FF, and hold -0.3 ps
+at FF on the same reset path that sign-off names. Shift mode meets setup at every corner.
