@@ -640,16 +640,15 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
      - Setup WNS
      - Hold WNS
    * - Bank partition
-     - -20.9 ps in sign-off after routing (run ``ipt_bank_signoff_3``)
-     - -1.4 ps at FF in sign-off (run ``ipt_bank_signoff_3``)
+     - -11.4 ps in sign-off after the post-route ECO (run ``ipt_bank_signoff_5``)
+     - -0.26 ps at FF in sign-off (run ``ipt_bank_signoff_5``)
    * - Top
-     - +0.11 ps after the clock tree and repair, -163.3 ps after global route at one bank scan
-       input timed at the functional clock, flow estimates on the bank's routed views (run
-       ``bled_ipt_route_2``)
-     - +15 ps at FF after hold repair, flow estimate (run ``bled_ipt_route_2``)
+     - -74.6 ps in sign-off after routing, 363 endpoints, the flow's estimate after global route
+       having met every functional path (run ``bled_ipt_signoff_3``, top run 11)
+     - -0.30 ps at FF in sign-off, one reset path (run ``bled_ipt_signoff_3``)
    * - Flat, across both levels
-     - not run (the top's detailed routing has not converged yet)
-     - not run
+     - -90.5 ps at SS, TT and FF met (``runs/bled_ipt_flat_timing.txt``, top run 11)
+     - -0.3 ps at FF, the same reset path
 
 The bank's post-route ECO stage closes its hold and clock-pin slew but, since it has to route the
 bank again in full, gives back setup and slew (run ``ipt_bank_eco_1``). It stays out of the flow
