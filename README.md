@@ -18,8 +18,8 @@ both netlists, crossings (with the reset entry added since), constraints and pow
 at SS (-74.6 ps, 363 endpoints), output setup on scan outputs, a 0.3 ps hold miss, port skew and
 clock-pin slew of the new tap tree, and slew on the top's scan-chain ends. The post-route ECO that
 would repair setup on routed parasitics was lost to memory before its routing ended. Flat timing
-across both levels reads setup -90.5 ps at SS and meets TT and FF. DRC and the levels check of
-this top are listed with their state in `runs/bled_ipt_signoff_3.rst`.
+across both levels reads setup -90.5 ps at SS and meets TT and FF. DRC passes too, and the levels
+check fails only because the bank's own run is open (`runs/bled_ipt_signoff_3.rst`).
 What is still short is listed in `signoff/pending`.
 
 ![Routed top of run 11 without router violations: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
@@ -59,9 +59,9 @@ timing and power are estimates.
 | Cells outside the approved list | 0 per level | 0 (bank of record; top run 11, 42,243 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | e2dbbdc, `make -C flow bank`; aed1189, `make -C flow/bled_ipt audit` |
 | SLVT share | at most 28% per level | bank 2.4%, top 1.5% (final) | e2dbbdc, `make -C flow bank`; aed1189, `make -C flow/bled_ipt audit` |
 | Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.20% VDD / VSS (its own pins as supplies); top 1.81% / 1.78% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png`, `runs/ipt_bank_drop_VDD.png` and their VSS twins | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, run `bled_ipt_signoff_3` |
-| Power, workload at TT | | bank 37.9 mW on its own workload; the top's power check counts each bank at 20.91 mW | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, run `bled_ipt_signoff_3` |
+| Power, workload at TT | | bank 37.9 mW on its own workload; top 202.6 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, run `bled_ipt_signoff_3` |
 | Flat timing across the levels | WNS 0 | setup -90.5 / +12.3 / +73.3 ps at SS / TT / FF in func (391 endpoints at SS), hold +22.4 / +15.3 / -0.3 ps (one reset path at FF); shift setup met | aed1189, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF OPEN, 26 checks pass, slack open; top not signed off: routing, LVS, grid, ir, gatesim, equiv, constrained, power, sdc and exceptions pass, and slack, clocks, electrical and crossings (passing since with the reset entry, run `bled_ipt_cross_2`) fail | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, runs `bled_ipt_signoff_3` and `bled_ipt_cross_2` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF OPEN, 26 checks pass, slack open; top SIGNOFF FAIL: routing, DRC, LVS, grid, ir, gatesim, equiv, constrained, power, sdc and exceptions pass, and slack, clocks, electrical and crossings (passing since with the reset entry, run `bled_ipt_cross_2`) fail | e2dbbdc, run `ipt_bank_signoff_5`; aed1189, runs `bled_ipt_signoff_3` and `bled_ipt_cross_2` |
 
 The bank figures come from the committed flow (commit e2dbbdc), which keeps the RTL's registers
 through synthesis and ends with the post-route ECO. The top was placed, its tree built and its
