@@ -11,7 +11,8 @@ cell list at 1.0 GHz.
 **Status: not signed off.** Both levels are routed to GDS. The bank of record gives SIGNOFF OPEN
 (run `ipt_bank_signoff_5`): 26 checks pass, and setup by 11.4 ps and hold by 0.26 ps are open. Its
 fix (the clear request registered at the pin, a faster tree and in-place flavour swaps) gave
-SIGNOFF PASS on a build whose pins had moved, so it is not the bank of record yet. The top's run 11
+SIGNOFF PASS on a build whose pins had moved (run `ipt_bank_signoff_6`, branch `bank-closure`), so it
+is not the bank of record yet and is being rebuilt with its pins fixed. The top's run 11
 (commit aed1189, RTL of commit e50296d) now routes without a violation, and its sign-off
 (`bled_ipt_signoff_3`) passes routing, LVS, the grid, static drop (1.81% worst rail), gatesim on
 both netlists, crossings (with the reset entry added since), constraints and power. It fails setup
