@@ -42,7 +42,7 @@ signoff: bank top
 	@status=0; \
 	$(SIGNOFF) run signoff/ipt_bank.toml || status=1; \
 	$(SIGNOFF) run signoff/bled_ipt.toml || status=1; \
-	$(MAKE) -C flow bank-scan bank-scan-broken top-scan top-scan-broken top-audit NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) -C flow bank-scan bank-scan-broken top-scan top-scan-broken top-scan-isolation top-scan-isolation-broken top-audit NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -C flow clock-report LEVEL=ipt_bank NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -C flow clock-report LEVEL=bled_ipt NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -C flow flat-timing NUM_CORES=$(NUM_CORES) || status=1; \

@@ -29,11 +29,16 @@ set_clock_uncertainty -hold 8 [get_clocks mgmt_clk]
 if {$sdc_mode eq "func"} {
     # Functional operation never shifts.
     set_case_analysis 0 [get_ports scan_en]
-    # A bank's timing view checks scan_in against clk whatever scan_en is. Inside the bank each
-    # scan_in reaches only SI pins of scan flops whose SE follows scan_en through buffers, so
-    # with scan_en at 0 no bank captures it. scripts/scan_isolation.tcl proves that on the
-    # bank's final netlist, and shift mode times these paths at 10 ns.
-    set_false_path -through [get_pins u_bank*/scan_in*]
+    # The scan ports carry no data in functional operation. Each scan_in port reaches only SI
+    # pins of scan flops whose SE follows scan_en through buffers, or a bank's scan_in pin, behind
+    # which the same holds inside the bank, so with scan_en at 0 nothing captures it. The
+    # timing views and the cells' SI arcs time it whatever scan_en is. scripts/scan_isolation.tcl
+    # proves it on the top's and the bank's final databases (make -C flow top-scan-isolation).
+    set_false_path -from [get_ports scan_in*]
+    # scan_out ports show the chains' last flops, which mean nothing outside shift. The
+    # interface leaves them undefined in functional operation (doc/interface.rst, table of
+    # clocks, resets and test), and shift mode times them at 10 ns.
+    set_false_path -to [get_ports scan_out*]
     # Functional operation keeps the reset synchronizers in the path.
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {

@@ -54,11 +54,13 @@ lookup port, default 14, accepted range 14 to 24).
      - in
      - 41
      - Chain inputs. Bit 4b+c is chain c of bank b (bits 31:0), bits 39:32 are the top's
-       ``clk`` chains and bit 40 its ``mgmt_clk`` chain.
+       ``clk`` chains and bit 40 its ``mgmt_clk`` chain. Not read in function.
    * - ``scan_out``
      - out
      - 41
      - Chain outputs, same numbering. Low in the RTL, connected when the chains are stitched.
+       Undefined in function: they show the chains' last flops, and are timed only in scan
+       shift, at 100 MHz.
 
 .. list-table:: Lookup port P (P = 0, 1), clock ``clk``
    :header-rows: 1

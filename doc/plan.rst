@@ -518,8 +518,7 @@ chains of about 930 flops on bits 32 to 39 and one ``mgmt_clk`` chain of 86 flop
 chain passes between the bank and top trees, so no lockup latch is needed. The synchronizer
 stages stay plain flops, and no chain ends on one. Shift runs at 100 MHz on both clocks
 (Targets). The top's chains are cut into strips from west to east and each ends on the flop
-nearest its ``scan_out`` pin, because the path from the last flop to the port is timed at the
-functional clock with the port's 400 ps budget.
+nearest its ``scan_out`` pin, so that the run from the last flop to the port stays short.
 
 In ``func`` the bank's timing view still checks each ``scan_in`` pin against ``clk``, because
 the view is written with ``scan_en`` free so that the top's shift mode can time the chains. A
@@ -527,8 +526,15 @@ bank's ``scan_in`` reaches only the SI pins of its first scan flops, through buf
 pins follow ``scan_en`` through buffers, so with ``scan_en`` held at 0 no bank captures a scan
 input. ``scripts/scan_isolation.tcl`` proves that on the bank's final database (``make -C flow
 bank-scan-isolation``), and a copy with one gate input moved onto ``scan_in[0]`` must fail it.
-On that proof the top's ``func`` mode declares a false path through ``u_bank*/scan_in*``, and
-``shift`` times the same paths at 10 ns.
+The same holds at the top: each top ``scan_in`` port reaches only SI pins of the top's first
+scan flops, whose SE follows ``scan_en`` through buffers, or a bank's ``scan_in`` pin (``make -C
+flow top-scan-isolation``, which runs the bank's proof first, and ``top-scan-isolation-broken``,
+which must fail). On those proofs the top's ``func`` mode declares a false path from the
+``scan_in`` ports. The ``scan_out`` ports show the chains' last flops, which the interface leaves
+undefined in function (``doc/interface.rst``), so ``func`` also cuts paths to them. ``shift``
+times both at 10 ns. Before this, ``func`` timed them at 1 GHz, which put the chains' first and
+last flops among the port registers: the first flop of one top chain stood 85.5 ps from the
+register mean at SS (run ``bled_ipt_signoff_3``).
 
 The two domains meet only in the register handshake: the request level, the acknowledge level,
 the held request data and the held read data. The levels pass through ``ipt_sync`` two-flop

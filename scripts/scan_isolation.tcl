@@ -1,11 +1,15 @@
-# Scan input isolation of a partition (openroad, database in SCAN_DB)
+# Scan input isolation of a partition or of the top (openroad, database in SCAN_DB)
 # Passes when every scan_in port reaches only SI pins of scan flops, through buffers and
 # inverters, and every such flop's SE comes from scan_en through buffers and an even number of
-# inverters. With scan_en at 0 the partition then captures nothing from scan_in.
+# inverters. With scan_en at 0 the design then captures nothing from scan_in. At the top,
+# SCAN_BLOCKS names the hardened blocks whose own scan_in pins end a search: their inside is
+# proved by this script on the block's own database.
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set failures {}
+set proven_blocks [expr {[info exists ::env(SCAN_BLOCKS)] ? $::env(SCAN_BLOCKS) : {}}]
+set block_pins 0
 
 proc signal_pin {inst direction} {
   foreach iterm [$inst getITerms] {
@@ -66,7 +70,11 @@ foreach bterm [$block getBTerms] {
           }
         }
         default {
-          lappend failures "[$bterm getName] reaches [[$inst getMaster] getName] [$inst getName]"
+          if {[[$inst getMaster] getName] in $proven_blocks && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
+            incr block_pins
+          } else {
+            lappend failures "[$bterm getName] reaches [[$inst getMaster] getName] [$inst getName]"
+          }
         }
       }
     }
@@ -81,7 +89,7 @@ foreach flop $scan_flops {
   set net [[$flop findITerm SE] getNet]
   set inversions 0
   set found 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports]} {
       set found [expr {[[lindex $ports 0] getName] eq "scan_en"}]
@@ -107,7 +115,7 @@ foreach flop $scan_flops {
   }
 }
 
-if {!$inputs || ![llength $scan_flops]} {
+if {!$inputs || [llength $scan_flops] + $block_pins == 0} {
   lappend failures "no scan input reaches a scan flop ($inputs scan inputs)"
 }
 foreach failure $failures {
@@ -117,4 +125,4 @@ if {[llength $failures]} {
   puts "scan isolation: FAIL, [llength $failures] findings in $::env(SCAN_DB)"
   exit 1
 }
-puts "scan isolation: PASS, $inputs scan inputs reach only SI of [llength $scan_flops] scan flops, each SE from scan_en"
+puts "scan isolation: PASS, $inputs scan inputs reach only SI of [llength $scan_flops] scan flops, each SE from scan_en, and $block_pins scan inputs of [join $proven_blocks {, }] blocks"

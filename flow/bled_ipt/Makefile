@@ -24,7 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 .NOTPARALLEL:
 
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco final bumps handoff scan scan-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -74,13 +74,16 @@ route: grt
 flow-final: route
 	$(TOP_ORFS) finish
 
-# Post-route repair on the routed parasitics, as variant eco of the finished top. Only the nets
-# that the repair changed are routed again. The stage is skipped when the finished top and the
-# script are the ones that it last ran on. It has not yet run to its end on a top (run 11 lost
-# it to memory during its routing), so the top of record is the finished top and the ECO stays
-# outside 'final' for now.
+# Post-route repair on the routed parasitics, as variant eco of the finished top, whose result
+# is the top of record. It balances the clock branches of the port registers and the bank branch,
+# splits slow clock leaves, buffers long nets that stay over the slew limit, and repairs setup
+# and hold; only the nets that changed are routed again (eco.tcl, eco_clock.tcl). The stage is
+# skipped when the finished top, the scripts, the constraints and the bank views are the ones
+# that it last ran on.
 TOP_ECO_RESULTS := $(TOP)/results/asap7/bled_ipt/eco
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CURDIR)/eco.tcl
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CURDIR)/eco.tcl $(CURDIR)/eco_clock.tcl \
+	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
+	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
 TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/inputs.md5
 
 eco: flow-final
@@ -96,11 +99,11 @@ eco: flow-final
 		md5sum $(TOP_ECO_INPUTS) >$(TOP_ECO_STAMP); \
 	fi
 
-final: flow-final
-	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
+final: eco
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP)/final.spef
 
 # Feed points of the drop analysis, from the floorplan's bumps
 bumps:
@@ -128,6 +131,19 @@ scan:
 scan-broken:
 	! FLOW_HOME=$(FLOW_HOME) tclsh $(PROJECT)/tests/scan_shift/scan_shift.tcl -top $(TOP)/final.v \
 		$(TOP)/scan_chains.txt $(BANK)/final.v $(BANK)/scan_chains.txt $(TOP)/scan_shift_broken -break
+
+# Proof for the func mode's false path from the scan inputs: each reaches only SI pins of scan
+# flops whose SE follows scan_en, or a bank's scan input, which the bank's own proof covers.
+# The broken copy has one gate input moved onto a scan input, and must fail.
+scan-isolation:
+	$(MAKE) --no-print-directory -C $(PROJECT)/flow bank-scan-isolation
+	SCAN_DB=$(TOP)/final.odb SCAN_BLOCKS=ipt_bank openroad -no_init -exit $(PROJECT)/scripts/scan_isolation.tcl
+
+scan-isolation-broken:
+	SCAN_DB=$(TOP)/final.odb SCAN_BROKEN_DB=$(TOP)/scan_isolation_broken.odb \
+		openroad -no_init -exit $(PROJECT)/tests/scan_isolation/break.tcl
+	! SCAN_DB=$(TOP)/scan_isolation_broken.odb SCAN_BLOCKS=ipt_bank \
+		openroad -no_init -exit $(PROJECT)/scripts/scan_isolation.tcl
 
 # Cell list and SLVT share of the routed top
 audit:
