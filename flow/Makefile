@@ -15,8 +15,13 @@ BANK_ECO_RESULTS := $(BANK)/results/asap7/ipt_bank/eco
 # The platform sets DONT_USE_CELLS itself, so only the command line can replace it.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)"
+# The bank's clock buffers are the SLVT twins of the cell list's clock buffers. Every picosecond
+# of the bank's insertion delay is paid again in the top's tree and in the 5% derate of each
+# boundary path. SLVT buffers took the register mean at SS from 309 to 260 ps after the tree
+# (run ipt_bank_cts_5).
+BANK_CLOCK_BUFFERS = $$(sed 's/_ASAP7_75t_[A-Z]*/_ASAP7_75t_SL/g' $(CELLS)/clock_buffers.txt)
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/ipt_bank/config.mk WORK_HOME=$(BANK) \
-	CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)"
+	CTS_BUF_LIST="$(BANK_CLOCK_BUFFERS)"
 BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 
 # ORFS runs its own threads, and the checks read what the flow has just written.
@@ -64,9 +69,11 @@ bank-flow-final: bank-route
 
 # Post-route repair of the last setup, hold and slew misses, as variant eco of the finished bank,
 # whose result is the bank of record. Only the changed nets get new global routes, and every
-# signal wire is routed again along them (run ipt_bank_eco_2). The stage is skipped when the
-# finished bank and the script are the ones that it last ran on.
-BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(CURDIR)/ipt_bank/eco.tcl
+# signal wire is routed again along them (run ipt_bank_eco_2). Flavour swaps on the routed
+# result then take back what the new routing cost, without moving a wire (run ipt_bank_eco_3).
+# The stage is skipped when the finished bank and the scripts are the ones that it last ran on.
+BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(CURDIR)/ipt_bank/eco.tcl \
+	$(CURDIR)/ipt_bank/eco_swap.tcl $(CURDIR)/ipt_bank/pins.txt
 BANK_ECO_STAMP = $(BANK_ECO_RESULTS)/inputs.md5
 
 bank-eco: bank-flow-final
@@ -77,6 +84,7 @@ bank-eco: bank-flow-final
 		rm -f $(BANK_ECO_STAMP) && \
 		$(BANK_ECO_ORFS) clean_finish && \
 		$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco.tcl ECO_SOURCE=$(BANK_RESULTS) RUN_LOG_NAME_STEM=6_eco && \
+		$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
 		$(BANK_ECO_ORFS) do-6_report do-gds && \
 		md5sum $(BANK_ECO_INPUTS) >$(BANK_ECO_STAMP); \
 	fi

@@ -75,6 +75,49 @@ set block [ord::get_db_block]
 timing_summary before
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Bank pins where the top is placed against them
+# pins.tcl fixes every pin at its shape in pins.txt before placement. Moving pins here instead
+# left 35 router violations in the stubborn tiles after 16 iterations (run ipt_bank_eco_4), so a
+# bank whose pins differ from the table stops here and goes back to placement.
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set pin_names {}
+set moved_pins {}
+set channel [open [file join [file dirname [file normalize [info script]]] pins.txt]]
+while { [gets $channel line] >= 0 } {
+  if { [string match "#*" $line] || [string trim $line] eq "" } {
+    continue
+  }
+  lassign $line name layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    error "ECO: pin $name of pins.txt is not a bank pin"
+  }
+  lappend pin_names $name
+  set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  set bpins [$bterm getBPins]
+  if { [llength $bpins] == 1 && [llength [[lindex $bpins 0] getBoxes]] == 1 } {
+    set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+    if { [$shape getTechLayer] eq [$tech findLayer $layer_name] && \
+      [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $box } {
+      continue
+    }
+  }
+  lappend moved_pins $name
+}
+close $channel
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $pin_names [$bterm getName]] < 0 } {
+    error "ECO: bank pin [$bterm getName] is missing from pins.txt"
+  }
+}
+if { [llength $moved_pins] } {
+  error "ECO: [llength $moved_pins] of [llength $pin_names] pins differ from pins.txt\
+    ([lrange $moved_pins 0 2] ...), rebuild from placement: make -C flow clean-bank-place bank"
+}
+puts "ECO: all [llength $pin_names] pins at their shapes in pins.txt"
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
@@ -222,30 +265,35 @@ puts "ECO: $touched nets with changed or moved pins"
 # new global route avoided that but moved every wire and gave back the repair (run
 # ipt_bank_eco_1).
 global_route -end_incremental
-set unguided 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
-    && [llength [$net getGuides]] == 0 } {
-    incr unguided
+if { [llength $changed] == 0 && $touched == 0 } {
+  # Nothing to route, so the finished bank's wires stay as they are.
+  puts "ECO: no cell changed, routing kept"
+} else {
+  set unguided 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+      && [llength [$net getGuides]] == 0 } {
+      incr unguided
+    }
   }
-}
-if { $unguided > 0 } {
-  error "ECO: $unguided nets without global routes"
-}
-set destroyed 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if { $unguided > 0 } {
+    error "ECO: $unguided nets without global routes"
   }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed nets destroyed"
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt] \
+    -droute_end_iter 64 -verbose 1
+  if { ![design_is_routed] } {
+    error "ECO: design has unrouted nets"
+  }
+  check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 }
-puts "ECO: wires of $destroyed nets destroyed"
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt] \
-  -droute_end_iter 64 -verbose 1
-if { ![design_is_routed] } {
-  error "ECO: design has unrouted nets"
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

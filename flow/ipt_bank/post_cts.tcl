@@ -1,4 +1,4 @@
-# Clock root, SRAM clock branch and gated branches after the tree
+# Clock root, gated branches and SRAM clock branch after the tree
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -57,6 +57,99 @@ foreach iterm [$clock_net getITerms] {
 clock_buffer $block $strong clk_root_buffer $clock_net $root_net $pin_x [$core yMin]
 puts "Clock root: $strong beside the clk pin"
 
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend register_pins $pin
+  }
+}
+set_propagated_clock [all_clocks]
+
+# Gated branches brought up to the register mean
+# The tree builder balances a clock gate's branch against the ungated registers coarsely, and
+# the port registers behind the lookup, command and configuration gates came 30 to 50 ps ahead
+# of the mean at SS. Their input paths lost that much, and so did the gates' enable checks.
+# Each pass gives every branch whose registers arrive more than 8 ps early one more delay
+# buffer ahead of its gate, until none is early. Late branches stay as they are.
+proc branch_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^BUFx} $master] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif { [regexp {^(SDF|DFF)} $master] } {
+        # odb escapes the brackets of bus bits in instance names, and the timer does not.
+        lappend pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    lappend gates [list $inst [branch_pins [[$inst findITerm GCLK] getNet]]]
+  }
+}
+set added 0
+set delayed {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set target [mean_arrival $register_pins]
+  set arrivals {}
+  foreach pin $register_pins {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set early 0
+  foreach gate $gates {
+    lassign $gate inst pins
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if { [dict exists $arrivals $pin] } {
+        set sum [expr {$sum + [dict get $arrivals $pin]}]
+        incr count
+      }
+    }
+    if { !$count || $target - $sum / $count <= 8.0 } {
+      continue
+    }
+    set clock_input [$inst findITerm CLK]
+    set feed [$clock_input getNet]
+    set index [expr {[dict exists $delayed [$inst getName]] ? [dict get $delayed [$inst getName]] : 0}]
+    set link [clock_net $block "[$inst getName]_clk_delay_$index"]
+    $clock_input disconnect
+    $clock_input connect $link
+    lassign [$inst getLocation] x y
+    clock_buffer $block $small "[$inst getName]_clk_delay_buffer_$index" $feed $link $x $y
+    dict set delayed [$inst getName] [expr {$index + 1}]
+    incr added
+    incr early
+  }
+  if { !$early } {
+    break
+  }
+}
+estimate_parasitics -placement
+set spread {}
+foreach pin $register_pins {
+  lappend spread [get_property $pin arrival_max_rise]
+}
+puts [format "Gated branches: %d delay buffers ahead of %d clock gates, register arrival %.1f to %.1f ps" \
+  $added [dict size $delayed] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
 # SRAM clock branch
 # The SRAM clock pins were off the net during CTS, because the tree builder gives macros a tree
 # of their own and balances it coarsely against the registers. They now hang on a branch of
@@ -90,15 +183,7 @@ clock_buffer $block $strong clkbuf_sram_trunk $chain_net $trunk_net \
 set height [[[ord::get_db] findMaster $small] getHeight]
 clock_buffer $block $small clkbuf_sram_delay_0 $root_net $chain_net $pin_x [expr {[$core yMin] + $height}]
 
-set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if { ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] } {
-    lappend register_pins $pin
-  }
-}
 set sram_pins [get_pins $sram_pins]
-set_propagated_clock [all_clocks]
-
 set delays 1
 while { 1 } {
   estimate_parasitics -placement
@@ -119,84 +204,5 @@ while { 1 } {
     $pin_x [expr {[$core yMin] + ($delays + 1) * $height}]
   incr delays
 }
-
-# Gated branches brought up to the register mean
-# The tree builder balances a clock gate's branch against the ungated registers coarsely, and
-# the port registers behind the lookup, command and configuration gates came 50 ps ahead of the
-# mean at SS. Their input paths lost that much, and so did the gates' enable checks. Each
-# branch whose registers arrive more than 15 ps early gets delay buffers ahead of its gate, one
-# for each 25 ps it lacks. Late branches stay as they are.
-proc branch_pins {net} {
-  set pins {}
-  set pending [list $net]
-  while { [llength $pending] } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if { $net eq "NULL" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [regexp {^BUFx} $master] } {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif { [regexp {^(SDF|DFF)} $master] } {
-        # odb escapes the brackets of bus bits in instance names, and the timer does not.
-        lappend pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $pins
-}
-
-estimate_parasitics -placement
-set target [mean_arrival $register_pins]
-set arrivals {}
-foreach pin $register_pins {
-  dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-}
-set delayed 0
-set added 0
-foreach inst [$block getInsts] {
-  if { ![regexp {^ICG} [[$inst getMaster] getName]] } {
-    continue
-  }
-  set sum 0.0
-  set count 0
-  foreach pin [branch_pins [[$inst findITerm GCLK] getNet]] {
-    if { [dict exists $arrivals $pin] } {
-      set sum [expr {$sum + [dict get $arrivals $pin]}]
-      incr count
-    }
-  }
-  if { !$count } {
-    continue
-  }
-  set lack [expr {$target - $sum / $count}]
-  if { $lack <= 15.0 } {
-    continue
-  }
-  set clock_input [$inst findITerm CLK]
-  lassign [$inst getLocation] x y
-  for {set i 0} {$i < round($lack / 25.0)} {incr i} {
-    set feed [$clock_input getNet]
-    set link [clock_net $block "[$inst getName]_clk_delay_$i"]
-    $clock_input disconnect
-    $clock_input connect $link
-    clock_buffer $block $small "[$inst getName]_clk_delay_buffer_$i" $feed $link $x $y
-    incr added
-  }
-  incr delayed
-}
-estimate_parasitics -placement
-set spread {}
-foreach pin $register_pins {
-  lappend spread [get_property $pin arrival_max_rise]
-}
-puts [format "Gated branches: %d delay buffers ahead of %d clock gates, register arrival %.1f to %.1f ps" \
-  $added $delayed [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 source [file join [file dirname [file normalize [info script]]] .. common post_cts.tcl]

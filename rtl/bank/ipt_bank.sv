@@ -118,6 +118,7 @@ module ipt_bank
   logic                                    engine_active;
   logic                                    engine_lock;
 
+  logic                                    clear_request;
   logic                                    clear_running;
   logic                                    clear_first;
   logic                                    clear_data;
@@ -351,7 +352,7 @@ module ipt_bank
     .sts_valid           (sts_valid),
     .sts_data            (sts_data),
     .hold                (hold),
-    .clear_start         (clear_start),
+    .clear_request       (clear_request),
     .clear_running       (clear_running),
     .matrix              (matrix),
     .table_select        (engine_select),
@@ -407,11 +408,23 @@ module ipt_bank
 
   assign inject_fire = inject_arm & engine_write[inject_table];
 
+  // Clear request at the pin
+  // clear_start is registered here like every other input, so the clear and
+  // the engine's ready both see it one cycle later. The top reads the banks'
+  // clear_busy three cycles after its pulse.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_request <= 1'b0;
+    end else begin
+      clear_request <= clear_start;
+    end
+  end
+
   // table clear
   ipt_table_clear u_clear (
     .clk            (clk),
     .reset          (reset),
-    .clear_start    (clear_start),
+    .clear_request  (clear_request),
     .clear_busy     (clear_busy),
     .clear_data     (clear_data),
     .clear_running  (clear_running),

@@ -20,7 +20,7 @@ module ipt_relocation_engine
   output logic                                    sts_valid,
   output logic [STS_W-1:0]                        sts_data,
   output logic                                    hold,
-  input  logic                                    clear_start,
+  input  logic                                    clear_request,
   input  logic                                    clear_running,
 
   input  logic [BANK_MATRIX_ROWS-1:0][KEY_W-1:0]  matrix,
@@ -394,8 +394,6 @@ module ipt_relocation_engine
     endcase
   end
 
-  // clear_start comes straight from the top, so it meets the ready flop in
-  // the last gate only.
   assign ready_next = (state_next == IDLE) & ~clear_running;
 
   always_ff @(posedge clk) begin
@@ -408,7 +406,7 @@ module ipt_relocation_engine
       state <= state_next;
       drain_last <= (state == DRAIN) & ~drain_last;
       hold <= accept | (hold & ~hold_release);
-      cmd_ready <= ready_next & ~clear_start;
+      cmd_ready <= ready_next & ~clear_request;
     end
   end
 

@@ -5,7 +5,7 @@ module ipt_table_clear
 (
   input  logic                clk,
   input  logic                reset,
-  input  logic                clear_start,
+  input  logic                clear_request,
   output logic                clear_busy,
   output logic                clear_data,
   output logic                clear_running,
@@ -27,13 +27,13 @@ module ipt_table_clear
       clear_busy <= 1'b1;
       clear_data <= 1'b1;
     end else begin
-      clear_busy <= clear_start | clear_running;
-      clear_data <= clear_start | clear_running;
+      clear_busy <= clear_request | clear_running;
+      clear_data <= clear_request | clear_running;
     end
   end
 
   // The row counter wraps to zero on the last row, so a clear always starts
-  // at row 0 and the late clear_start input need not reach the counter.
+  // at row 0 and the request need not reach the counter.
   always_ff @(posedge clk) begin
     if (reset) begin
       clear_address <= '0;
