@@ -27,7 +27,7 @@ BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: bank-scan-isolation bank-scan-isolation-broken cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-flow-final bank-final bank-eco \
+.PHONY: bank-scan-isolation bank-scan-isolation-broken cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-flow-final bank-final bank-eco bank-eco2 \
 	bank-views bank-reports bank-scan bank-scan-broken bank-audit bank-check bank-ci \
 	clean-bank clean-bank-floorplan clean-bank-place clean-bank-cts clean-bank-route clean-bank-final
 
@@ -89,28 +89,51 @@ bank-eco: bank-flow-final
 		md5sum $(BANK_ECO_INPUTS) >$(BANK_ECO_STAMP); \
 	fi
 
-bank-final: bank-eco
-	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK)/final.odb
-	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK)/final.gds
-	cp $(BANK_ECO_RESULTS)/6_final.v $(BANK)/final.v
-	cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK)/final.spef
+# Second round of the same ECO on the first round's result. The new routing of a round moves
+# the long command nets by up to 35 ps, and the bank rebuilt with its pins fixed kept two command
+# payload paths at -7.8 ps at SS after the first round, with hold at 8 ps on the same gated
+# branch, so that no clock flavour swap could take the rest. Its result is the bank of record.
+BANK_ECO2_RESULTS := $(BANK)/results/asap7/ipt_bank/eco2
+BANK_ECO2_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco2
+BANK_ECO2_INPUTS = $(BANK_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_final.spef $(CURDIR)/ipt_bank/eco.tcl \
+	$(CURDIR)/ipt_bank/eco_swap.tcl $(CURDIR)/ipt_bank/pins.txt
+BANK_ECO2_STAMP = $(BANK_ECO2_RESULTS)/inputs.md5
+
+bank-eco2: bank-eco
+	@if [ -f $(BANK_ECO2_STAMP) ] && [ -f $(BANK_ECO2_RESULTS)/6_final.odb ] && \
+		md5sum $(BANK_ECO2_INPUTS) | cmp -s - $(BANK_ECO2_STAMP); then \
+		echo "bank-eco2: inputs unchanged since the last ECO, kept"; \
+	else \
+		rm -f $(BANK_ECO2_STAMP) && \
+		$(BANK_ECO2_ORFS) clean_finish && \
+		$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco.tcl ECO_SOURCE=$(BANK_ECO_RESULTS) RUN_LOG_NAME_STEM=6_eco && \
+		$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
+		$(BANK_ECO2_ORFS) do-6_report do-gds && \
+		md5sum $(BANK_ECO2_INPUTS) >$(BANK_ECO2_STAMP); \
+	fi
+
+bank-final: bank-eco2
+	cp $(BANK_ECO2_RESULTS)/6_final.odb $(BANK)/final.odb
+	cp $(BANK_ECO2_RESULTS)/6_final.gds $(BANK)/final.gds
+	cp $(BANK_ECO2_RESULTS)/6_final.v $(BANK)/final.v
+	cp $(BANK_ECO2_RESULTS)/6_final.spef $(BANK)/final.spef
 	cp $(BANK_RESULTS)/scan_chains.txt $(BANK)/scan_chains.txt
 
 # Slack and clock figures of the routed bank, one corner a session
 bank-reports: bank-final
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=slow \
-		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_slow
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=fast \
-		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_fast
+	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=slow \
+		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO2_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_slow
+	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=fast \
+		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO2_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_fast
 
 # Hand-off views, one corner a session
 bank-views: bank-final
 	mkdir -p $(BANK)/views
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=slow SIGNOFF_MODE=views \
 		VIEWS_DIR=$(BANK)/views RUN_LOG_NAME_STEM=7_views_slow
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=fast SIGNOFF_MODE=views \
 		VIEWS_DIR=$(BANK)/views RUN_LOG_NAME_STEM=7_views_fast
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=typical SIGNOFF_MODE=views \
 		VIEWS_DIR=$(BANK)/views RUN_LOG_NAME_STEM=7_views_typical
 
 # Scan shift through every chain of the final netlist, and once through a broken chain
@@ -163,7 +186,8 @@ clean-bank-route:
 clean-bank-final:
 	$(BANK_ORFS) clean_finish
 	$(BANK_ECO_ORFS) clean_finish
-	rm -f $(BANK_ECO_STAMP)
+	$(BANK_ECO2_ORFS) clean_finish
+	rm -f $(BANK_ECO_STAMP) $(BANK_ECO2_STAMP)
 
 # Top level
 top-%:
