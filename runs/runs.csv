@@ -36,3 +36,12 @@ bled_ipt_grt_2,0e16a62,grt,-65.8,-73.1,15.0,0,,
 bled_ipt_route_5,0e16a62,route,,,,0,16,
 bled_ipt_route_6,aed1189,final,-80.1,-184.8,15.0,0,0,
 bled_ipt_signoff_3,aed1189,signoff,-74.6,-11850,-0.30,0,0,
+ipt_bank_cts_5,e2a496e,cts,-13.6,-212.3,12.5,,,
+ipt_bank_route_5,e2a496e,final,-28.0,-546.2,9.8,0,0,
+ipt_bank_eco_3,e2a496e,final,9.5,0.0,11.0,0,0,2839
+ipt_bank_signoff_6,e2a496e,signoff,9.9,0.0,11.0,0,0,2839
+ipt_bank_eco_4,e2a496e,route,,,,0,35,
+ipt_bank_route_6,03feeb9,final,-20.0,-123.4,7.9,0,0,
+ipt_bank_eco_5,03feeb9,final,-7.8,-15.5,11.3,0,0,
+ipt_bank_eco_6,648cd44,final,8.3,0.0,12.3,0,0,2824
+ipt_bank_signoff_7,648cd44,signoff,1.2,0.0,9.1,0,0,2824

@@ -24,15 +24,15 @@ ipt_bank,bench_lookups_per_cycle,1.868
 ipt_bank,bench_passthrough_latency,2
 ipt_bank,bench_workload_end_ns,38516
 ipt_bank,bench_workload_start_ns,18516
-ipt_bank,cell_area_um2,2881.61
+ipt_bank,cell_area_um2,2823.74
 ipt_bank,core_area_um2,10421.1
 ipt_bank,die_area_um2,11342.4
 ipt_bank,excepted_endpoints,0
 ipt_bank,exceptions,2
-ipt_bank,hold_slack_ns,-0.000258
+ipt_bank,hold_slack_ns,0.009052
 ipt_bank,period_ns,1
-ipt_bank,power_mw,37.9276
-ipt_bank,setup_slack_ns,-0.011422
-ipt_bank,synth_cells,14970
-ipt_bank,timed_endpoints,14928
-ipt_bank,wire_length_um,189339
+ipt_bank,power_mw,38.1111
+ipt_bank,setup_slack_ns,0.001159
+ipt_bank,synth_cells,14940
+ipt_bank,timed_endpoints,14932
+ipt_bank,wire_length_um,183362
