@@ -4,8 +4,9 @@ Bled-IPT design review
 The plan was reviewed twice before design work, by reading it against the Bled-IPT partition
 hand-off sheet and working concrete cases through it. Findings R1 to R10 came from the first
 review and cases S1 to S5 from the second. Each case below held for the plan as it then stood.
-Case T1 came later from the placed timing of the top, and cases T2 to T6 from the top's first
-routed layout and its sign-off. Their changes were checked by the testbench, the throughput model
+Case T1 came later from the placed timing of the top, cases T2 to T6 from the top's first
+routed layout and its sign-off, and cases T7 to T10 from the sign-off of top run 11 and the bank's
+last open run. Their changes were checked by the testbench, the throughput model
 and the runs named, and have not had a separate review by reviewers who had no part in them.
 The fixes are in the implementation plan and in *Bled-IPT interface*. The Status column names the
 run that decides each case until its result is recorded.
@@ -219,3 +220,51 @@ run that decides each case until its result is recorded.
      - ``make -C flow bank-scan-isolation`` and its broken copy, sign-off ``slack`` in both
        modes.
      - scan isolation proof, sign-off ``slack``
+   * - T7
+     - In ``func`` the scan cells' SI arcs and the banks' views time ``scan_in`` and
+       ``scan_out`` at 1 GHz, so the chains' first and last flops counted as port registers: the
+       first flop of a top chain stood 85.5 ps from the register mean at SS (limit 50 ps), and
+       the scan outputs missed output setup by 77 ps.
+     - medium
+     - ``func`` cuts paths from the ``scan_in`` ports, on a structural proof at the top and in
+       the bank that they reach only SI pins behind ``scan_en``, and to the ``scan_out`` ports,
+       which the interface leaves undefined in function. ``shift`` times both at 10 ns.
+     - ``make -C flow top-scan-isolation`` and ``top-scan-isolation-broken``, sign-off ``slack``
+       and ``clocks`` in both modes.
+     - scan isolation proof, top sign-off
+   * - T8
+     - On routed parasitics the tap tree clocked the pass-through stages 19 to 80 ps before the
+       register mean, lookup port 1's key registers 64 to 73 ps after it and lookup port 0's key
+       and output port 0's data registers 46 to 60 ps before it: 841 of 1,632 port registers
+       were outside 50 ps at SS. Ten lone registers 84 um and more from their leaf buffer had
+       up to 85 ps of clock slew at TT against 60.
+     - medium
+     - A clock stage in the top's post-route ECO: port registers' leaf buffers and clock gates
+       get delay buffers, or are fed one level higher, until their registers lie within 30 ps
+       of the mean on extracted arrivals plus estimated changes; slow leaves are split or hand
+       a lone far register to a copy of their buffer; the bank branch follows the bank view's
+       insertion delay.
+     - The ECO's clock report after fresh extraction, the clock report at each corner, sign-off
+       ``clocks``.
+     - top ECO and sign-off
+   * - T9
+     - The resizer judges a net by its own wire model, and after its repair 43 pins stayed
+       over the 320 ps slew limit on extracted parasitics: ``scan_out[32]`` at 0.94 ns on
+       276 um along the south edge, output buffers of x2 and x3 driving 40 to 60 um to their
+       pins, pass-through repeaters fed across a bank.
+     - medium
+     - In the post-route ECO each net still over the limit gets a driver of at least x8, and
+       runs over 70 um get buffers along their path, moved off the banks to the nearest channel
+       or band edge.
+     - Sign-off ``electrical``.
+     - top ECO and sign-off
+   * - T10
+     - In the bank, ``clear_start`` came from the top through its port buffer and two OR3 gates
+       into the engine's ready flop and missed setup by 11.4 ps at SS; the approved list has no
+       SLVT OR3.
+     - medium
+     - ``clear_start`` is registered at the bank's pin like every other input. The clear and
+       the engine's ready see it one cycle later; the top reads the banks' ``clear_busy`` three
+       cycles after its pulse.
+     - Bank and top benches (post-reset clear, ``+test=power_up``), bank sign-off ``slack``.
+     - bank sign-off

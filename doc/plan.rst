@@ -498,6 +498,15 @@ Most hold buffers sit on the 576 pass-through stage 1 inputs, whose registers ar
 than the mean that the port budgets count from, and on scan inputs between branches. The target
 is at most 1,500 hold buffers, which needs the west end column's tap to run early.
 
+The routed tree is trimmed in the top's post-route ECO (``flow/bled_ipt/eco_clock.tcl``). On run
+11's parasitics the end columns' taps came out about 50 ps shorter than the band's, the gated
+branches of the lookup and output ports stood 50 to 75 ps off the mean on either side, and a few
+reorder-entry registers sat alone 84 um and more from their leaf buffer. The ECO splits leaves
+whose slowest register pin is over 62 ps at SS, brings the bank branch back to the mean that the
+bank view's insertion delay asks for, and then moves each branch of port registers (its clock
+gate, or else its leaf buffer) by a delay buffer or one level up the tree until its registers lie
+within 30 ps of the register mean. That leaves 20 ps of the 50 ps limit for the new routing.
+
 Both domains use synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Each
 reset pin goes to a two-flop synchronizer with asynchronous assertion (``ipt_reset_sync``), then
 through two plain flops whose output is the domain's synchronous reset. Assertion therefore

@@ -112,11 +112,11 @@ bumps:
 # Hand-off views of the top of record, one corner a session
 handoff: final
 	mkdir -p $(TOP)/views
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_slow
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_fast
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_typical
 	cp $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds $(TOP)/views/
 	cp $(PROJECT)/constraints/bled_ipt.sdc $(TOP)/views/
@@ -186,7 +186,7 @@ congestion-picture:
 ROUTE_REPORT ?= $(TOP)/reports/asap7/bled_ipt/base/5_route_drc.rpt
 
 route-picture:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/shapes.tcl RUN_LOG_NAME_STEM=final_shapes \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/shapes.tcl RUN_LOG_NAME_STEM=final_shapes \
 		PICTURE_DESIGN=6_final.odb PICTURE_SDC=6_final.sdc PICTURE_SHAPES=$(TOP)/final_shapes.txt
 	$(PYTHON_EXE) $(CURDIR)/picture.py $(TOP)/final_shapes.txt $(PROJECT)/runs/bled_ipt_route.png 1260 \
 		$(ROUTE_REPORT)
