@@ -42,16 +42,16 @@ timing and power are estimates.
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
-| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,970 synthesized, 17,993 final with fill excluded | e2dbbdc, run `ipt_bank_signoff_5`; `make -C flow bank` (audit) |
+| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,274 final with fill excluded | 648cd44, run `ipt_bank_signoff_7`; `make -C flow bank` (audit) |
 | Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 42,243 placed in run 11 (5,818 hold buffers, fill, taps and the banks not counted) | aed1189, `make -C flow/bled_ipt audit` |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
 | Scan chains | at most about 1,000 flops | bank 4 of 856 or 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | aed1189, `make -C flow/bled_ipt scan scan-broken` on run 11 |
-| Bank setup at 1.0 GHz, SS | WNS 0 | -11.4 ps, 9 endpoints (sign-off, after the post-route ECO) | e2dbbdc, runs `ipt_bank_eco_2` and `ipt_bank_signoff_5` |
-| Bank hold, FF | WNS 0 | -0.26 ps, 1 endpoint (sign-off, func and shift) | e2dbbdc, run `ipt_bank_signoff_5` |
-| Bank clock skew and mean insertion, SS / TT / FF | | 60.4 / 48.0 / 42.5 ps, 300 / 222 / 177 ps at the registers | e2dbbdc, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
-| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | e2dbbdc, runs `ipt_bank_eco_2` and `ipt_bank_signoff_5` |
+| Bank setup at 1.0 GHz, SS | WNS 0 | +1.2 ps (sign-off, after two rounds of the post-route ECO) | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
+| Bank hold, FF | WNS 0 | +9.1 ps (sign-off) | 648cd44, run `ipt_bank_signoff_7` |
+| Bank clock skew and mean insertion, SS / TT / FF | | 37.1 / 28.4 / 24.0 ps, 247 / 188 / 155 ps at the registers | 648cd44, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
+| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
 | Top setup at 1.0 GHz, SS | WNS 0 | -74.6 ps, 363 endpoints, TNS -11.85 ns (sign-off, banks by their views); lookup keys into the reorder buffers, schedulers' picks, bank answers into clock-gate enables | aed1189, run `bled_ipt_signoff_3` |
 | Top hold, FF | WNS 0 | -0.30 ps, 1 endpoint on a reset path (sign-off, func and shift) | aed1189, run `bled_ipt_signoff_3` |
 | Top global-route overflow | 0 | 0 after 20 extra iterations | aed1189, run `bled_ipt_signoff_3` (run 11) |
