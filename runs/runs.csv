@@ -45,3 +45,4 @@ ipt_bank_route_6,03feeb9,final,-20.0,-123.4,7.9,0,0,
 ipt_bank_eco_5,03feeb9,final,-7.8,-15.5,11.3,0,0,
 ipt_bank_eco_6,648cd44,final,8.3,0.0,12.3,0,0,2824
 ipt_bank_signoff_7,648cd44,signoff,1.2,0.0,9.1,0,0,2824
+bled_ipt_eco_1,c5557a8,final,-69.6,-1327.2,-15.0,0,0,
