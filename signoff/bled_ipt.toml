@@ -103,6 +103,14 @@ scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "held by the register core until the request drops; the management port captures them on the synchronized acknowledge"
 
+# Scan inputs into the banks in function
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "func leaves the scan inputs untimed, since a bank captures them only with scan_en at 1 and func holds it at 0 (make -C flow top-scan-isolation proves the structure); shift times them at 10 ns"
+
 # Management reset into the core's request synchronizer
 [[crossing]]
 scheme = "reset"
