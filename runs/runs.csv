@@ -46,3 +46,4 @@ ipt_bank_eco_5,03feeb9,final,-7.8,-15.5,11.3,0,0,
 ipt_bank_eco_6,648cd44,final,8.3,0.0,12.3,0,0,2824
 ipt_bank_signoff_7,648cd44,signoff,1.2,0.0,9.1,0,0,2824
 bled_ipt_eco_1,c5557a8,final,-69.6,-1327.2,-15.0,0,0,
+bled_ipt_signoff_4,c5557a8,signoff,-51.2,-1044,-15.0,0,0,7364
