@@ -231,7 +231,8 @@ run that decides each case until its result is recorded.
        which the interface leaves undefined in function. ``shift`` times both at 10 ns.
      - ``make -C flow top-scan-isolation`` and ``top-scan-isolation-broken``, sign-off ``slack``
        and ``clocks`` in both modes.
-     - scan isolation proof, top sign-off
+     - Proof passes and its broken copy fails; output setup and port skew pass in
+       ``bled_ipt_signoff_4``, and ``crossings`` with the scan inputs' entry (``bled_ipt_cross_3``)
    * - T8
      - On routed parasitics the tap tree clocked the pass-through stages 19 to 80 ps before the
        register mean, lookup port 1's key registers 64 to 73 ps after it and lookup port 0's key
@@ -246,7 +247,8 @@ run that decides each case until its result is recorded.
        insertion delay.
      - The ECO's clock report after fresh extraction, the clock report at each corner, sign-off
        ``clocks``.
-     - top ECO and sign-off
+     - ``clocks`` passes in ``bled_ipt_signoff_4``: port registers within 34.2 ps at SS, 51.6 ps
+       of clock-pin slew at TT
    * - T9
      - The resizer judges a net by its own wire model, and after its repair 43 pins stayed
        over the 320 ps slew limit on extracted parasitics: ``scan_out[32]`` at 0.94 ns on
@@ -257,7 +259,8 @@ run that decides each case until its result is recorded.
        runs over 70 um get buffers along their path, moved off the banks to the nearest channel
        or band edge.
      - Sign-off ``electrical``.
-     - top ECO and sign-off
+     - Open: 12 pins at SS after the ECO's new routing (from 55), worst a pass-through repeater at
+       421 ps (``bled_ipt_signoff_4``)
    * - T10
      - In the bank, ``clear_start`` came from the top through its port buffer and two OR3 gates
        into the engine's ready flop and missed setup by 11.4 ps at SS; the approved list has no
@@ -267,4 +270,5 @@ run that decides each case until its result is recorded.
        the engine's ready see it one cycle later; the top reads the banks' ``clear_busy`` three
        cycles after its pulse.
      - Bank and top benches (post-reset clear, ``+test=power_up``), bank sign-off ``slack``.
-     - bank sign-off
+     - Bank SIGNOFF PASS (``ipt_bank_signoff_7``); the top's bench passes in
+       ``bled_ipt_signoff_4``

@@ -78,7 +78,8 @@ die grew with its band, from 25% to 21% utilization, so that global routing ends
 Release 1.0 has not been made. It is to be the layout of record signed off by `make signoff` from
 a clean clone with an empty build folder, and on this machine that build takes longer than a
 working session: the bank to its second ECO round takes about 3.5 hours at six threads, the top
-to its ECO about 5 hours at eight, and both sign-offs with our own checks about 1.5 hours.
+to the end of its ECO about 4.5 hours at eight, and both sign-offs with our own checks about 1.5
+hours, about 9.5 hours in all.
 The hand-off package of the layout of record is built (`make handoff`, manifest in
 `runs/handoff_MANIFEST.txt`).
 
