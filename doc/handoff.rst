@@ -5,12 +5,17 @@ Bled-IPT is the NIC's remote-page translation table: a top level ``bled_ipt`` wi
 ``ipt_bank`` partitions on ASAP7, built for a 1.0 GHz core clock and a 100 MHz management clock.
 These notes are for the chip team that places the block.
 
-**The block is not signed off.** Every figure below names the run it comes from. The layout of
-record is now the top of run 11 (commit aed1189, sign-off run ``bled_ipt_signoff_3``), which
-routes without a violation, and the bank after its post-route ECO (run ``ipt_bank_eco_2``). The
-package has not yet been written from run 11. Where a section below names run
-``bled_ipt_route_4`` (run 9), its figures describe the earlier package, and they will be renewed
-when ``make handoff`` runs on the layout of record.
+**The block is not signed off.** The bank of record passes its sign-off (SIGNOFF PASS, 28 checks,
+run ``ipt_bank_signoff_7``). It is the bank placed again with its pins fixed and taken through two
+rounds of the post-route ECO (runs ``ipt_bank_eco_5`` and ``ipt_bank_eco_6``, commit 648cd44). The
+top of record is run 11 (commit aed1189) followed by its post-route ECO (run ``bled_ipt_eco_1``,
+commit c5557a8). The ECO added or resized 1,599 cells, 761 of them hold buffers, and routed every
+signal wire again to zero router violations. Its sign-off (run ``bled_ipt_signoff_4``) gives
+SIGNOFF FAIL with 26 checks passed. Setup, hold and an unlisted crossing on the scan inputs fail,
+and 12 slew misses are open (see Open items). Every figure below names the run it comes from. A top
+figure marked run 11 was measured before the ECO and has not been taken again on its result. The
+package of this layout was written by ``make handoff`` with its view check, and its manifest is
+kept as ``runs/handoff_MANIFEST.txt``.
 
 Package
 -------
@@ -29,9 +34,9 @@ every other file.
      - Abstract of the routed level, written with the slow view.
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing views at SS (0.63 V, 100 C), TT and FF, one corner a session. The top's views are
-       written in function (``scan_en`` and ``test_mode`` held at 0) from the SDC without port
-       drivers. The bank's are the ones the top's sign-off reads, which leave the test pins
-       free.
+       written from the ECO's database in function (``scan_en`` and ``test_mode`` held at 0)
+       from the SDC without port drivers. The bank's are the ones the top's sign-off reads,
+       which leave the test pins free.
    * - ``LEVEL.v``
      - Final netlist without supplies and without physical-only cells (taps, fill, decap), as the
        flow writes it. This is the one for timing, simulation and equivalence.
@@ -106,9 +111,12 @@ along the edge in um from the south-west corner.
      - 7.21 to 310.81
 
 The M7 buses sit over the two centre banks and the M5 controls in the middle channel, as
-``flow/bled_ipt/pins.tcl`` places them. The lists come from the abstract of run
-``bled_ipt_route_4``. The bank's 385 signal pins are all on its south edge, on M3 and M5,
-between 24 and 63 um from its west edge.
+``flow/bled_ipt/pins.tcl`` places them. The lists were read from the abstract of run
+``bled_ipt_route_4`` (run 9). The pins have not moved since. Run 11 placed them with the same
+script, its pin shapes are identical to run 9's, and the ECO does not touch them. The bank's 385
+signal pins are all on its south edge, on M3 and M5, between 24 and 63 um from its west edge.
+The bank of record was placed with every pin fixed at its shape in ``flow/ipt_bank/pins.txt``,
+and its abstract LEF is identical to the earlier bank's.
 
 Port budgets
 ------------
@@ -143,13 +151,13 @@ output loaded with 10 fF. The minimum delay is 0 on every port.
      - limits
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - ``clk``
-     - 400 ps
-     - 400 ps
+     - 400 ps, shift only
+     - 400 ps, shift only
      - limits (``scan_*``)
    * - ``scan_in[40]``, ``scan_out[40]``
      - ``mgmt_clk``
-     - 5 ns
-     - 5 ns
+     - 5 ns, shift only
+     - 5 ns, shift only
      - SDC
    * - ``scan_en``, ``test_mode``
      - ``clk``
@@ -162,35 +170,73 @@ output loaded with 10 fF. The minimum delay is 0 on every port.
      -
      - SDC
 
-In shift mode both clocks run at 10 ns and the port delays stay as in function, and the limits
-ask for at least 400 ps on every port there. The chip gets 200 ps for ``scan_en`` and
-``test_mode``, half the lookup budget, because they fan out to every bank and each bank needs
-them by 400 ps. The reset pins carry no input delay, since each is asserted asynchronously
-and released through a synchronizer in its own domain.
+In shift mode both clocks run at 10 ns, and the limits ask for at least 400 ps on every port
+there. The chip gets 200 ps for ``scan_en`` and ``test_mode``, half the lookup budget, because
+they fan out to every bank and each bank needs them by 400 ps. The reset pins carry no input
+delay, since each is asserted asynchronously and released through a synchronizer in its own
+domain.
+
+The scan ports have no timing in function. The ``func`` mode cuts every path from the
+``scan_in`` ports and to the ``scan_out`` ports (commit a341777), and only ``shift`` times them.
+With ``scan_en`` held at 0, a ``scan_in`` port reaches only SI pins of scan flops whose SE
+follows ``scan_en``, or a bank's ``scan_in`` pin behind which the same holds, so no flop captures
+it. ``make -C flow top-scan-isolation`` proves this on the final databases of both levels, and
+``top-scan-isolation-broken`` must fail on a copy with one gate input moved onto a scan input.
+The interface leaves ``scan_out`` undefined in function (*Bled-IPT interface*, Clocks, resets
+and test). The chip's own function mode should cut the scan ports in the same way, because the
+timing views still carry their arcs (see Known limits of the views).
 
 Clocks
 ------
 
 ``clk`` enters at the south centre and ``mgmt_clk`` at the north centre. Both trees are built and
-propagated in the views. The table gives the insertion delay from the clock pin in ps, measured
-on the routed top by ``make -C flow clock-report LEVEL=bled_ipt`` (``runs/bled_ipt_clock_report.txt``,
-run ``bled_ipt_route_4``).
+propagated in the views. The table gives the insertion delay from the clock pin in ps on the top
+of record (run ``bled_ipt_eco_1``), measured by ``make -C flow clock-report LEVEL=bled_ipt``
+without the SDC's derates.
 
 =======================================  =======  =======  =======
 Insertion (ps)                           SS       TT       FF
 =======================================  =======  =======  =======
-``clk`` at top registers, mean           612.8    462.4    377.0
-``clk`` at top registers, min to max     565-671  426-522  346-437
-``clk`` register skew                    105.8    96.5     91.3
-``clk`` at the eight bank clock pins     338.8    260.2    213.8
-``mgmt_clk`` at registers, mean          211.7    148.8    115.0
+``clk`` at top registers, mean           598.5    453.4    370.6
+``clk`` at top registers, min to max     507-741  377-562  304-465
+``clk`` register skew                    234.0    184.8    160.5
+``clk`` at the eight bank clock pins     357.6    275.1    226.9
+``mgmt_clk`` at registers, mean          240.2    169.7    131.8
+Worst slew at a ``clk`` register pin     61.1     51.6     47.6
 =======================================  =======  =======  =======
 
 Each bank's clock pin is driven early, by about the bank's own insertion, so that the bank's
-registers and the top's meet across the crossbars. At SS the bank pins are reached 274 ps before
-the top's register mean, against 300 ps inside the bank (``runs/ipt_bank_clock_report.txt``);
-at TT 202 against 222 ps, at FF 163 against 177 ps. The bank registers therefore sit 14 to 26 ps
-after the top's mean.
+registers and the top's meet across the crossbars. Inside the bank of record the registers are
+reached 246.9 ps after the clock pin at SS, 187.6 ps at TT and 155.1 ps at FF
+(``runs/ipt_bank_clock_report.txt``). The bank pins are reached 240.9 ps before the top's
+register mean at SS, so the bank registers sit 6 ps after the top's mean (9 ps at TT, 11 ps at
+FF). Run 11's tree had been built for the earlier bank, whose insertion was about 300 ps at SS,
+and with the bank of record its bank registers would have sat about 34 ps ahead of the top's.
+
+The post-route ECO trims the routed tree (``flow/bled_ipt/eco_clock.tcl``). It first splits every
+leaf whose slowest register pin is over 62 ps of slew at SS, and gives a lone far register its
+own copy of the leaf buffer. It then adds delay buffers to the bank branch until the banks'
+registers, taken as the clock pin arrival plus the slow view's insertion delay, lie within 20 ps
+of the top's register mean. Last, each branch of port registers (its clock gate, or else its leaf
+buffer) gets a delay buffer or is fed one level higher until its registers lie within 30 ps of
+the mean. The 30 ps is set by design and leaves 20 ps of sign-off's 50 ps for the new routing.
+The port registers are those on the ``func`` mode's port paths, so the chains' first and last
+flops no longer count now that the scan ports are cut. One of them stood 85.5 ps from the mean
+at SS in run 11.
+
+The ECO's own log gives the result. The branches ended at most 35.9 ps from the mean on the
+stage's estimates, and after the new routing its extracted timing (with the 5% derate) reads:
+
+.. code-block:: text
+
+   ECO clock report: register mean 628.4 ps, 1622 port registers from -34.5 to 34.0 ps of it, worst u_pass_through.pt_out_data[412]$_DFF_P_/CLK
+
+Sign-off (run ``bled_ipt_signoff_4``) puts every one of the 1,622 port registers within 34.2 ps of
+the mean at SS, 32.2 ps at TT and 29.9 ps at FF, against 85.5 ps at SS in run 11 and the limit of
+50 ps. The leaf splits brought the worst register clock pin to 51.6 ps at TT, against 85.3 ps in
+run 11 and the limit of 60 ps. The split leaves' own buffers are driven slowly, up to 255.3 ps at
+SS at ``clk_leaf_split_352/A``. That is under the design's 320 ps limit, and the SDC sets no
+separate limit on clock paths.
 
 Resets and the register port
 ----------------------------
@@ -221,9 +267,10 @@ synchronizers and the held data they qualify. The chip needs no constraint of it
 Pass-through
 ------------
 
-The 576-bit bus has two flop stages and no function. Stage 1 stands 7.3 to 10.0 um from the west
-edge, and stage 2 461.6 to 463.3 um from it, which is 13.8 to 15.5 um inside the east edge (final
-database of run ``bled_ipt_route_4``). Each bit runs east on M6 over both bank rows. The value at
+The 576-bit bus has two flop stages and no function. In run 11 stage 1 stands 8.3 to 10.0 um
+from the west edge, and stage 2 461.5 to 463.3 um from it, which is 13.8 to 15.6 um inside the
+east edge (cell origins, read from the shapes of the final database). Run 9 had them within
+1 um of these places. Each bit runs east on M6 over both bank rows. The value at
 ``pt_out_data`` is the value at ``pt_in_data`` two ``clk`` edges earlier, with no reset and no
 clock gate, so the latency holds through either reset. The bench measures it at exactly 2 cycles
 (``FIGURE passthrough_latency``, run ``test=passthrough``, commit 18d55ca). In shift mode both
@@ -244,52 +291,49 @@ bump given as five points 4 um apart along its strap.
    * - Figure
      - Value
      - Run
-   * - Power, workload at TT
-     - 332.7 mW, the banks at 37.9 mW each
-     - ``bled_ipt_signoff_2``, ``ipt_bank_signoff_5``
+   * - Power of the top, workload at TT
+     - 203.2 mW, each bank counted at 20.91 mW
+     - ``bled_ipt_signoff_4``
+   * - Power of a bank alone, its own workload at TT
+     - 38.11 mW
+     - ``ipt_bank_signoff_7``
    * - ``VDD`` drop, top with banks
-     - 8.17% (57.2 mV at ``u_bank2``), limit 2.5%
-     - ``bled_ipt_signoff_2``
-   * - ``VSS`` drop
-     - not computed, the rail is cut off at the south edge
-     - ``bled_ipt_signoff_2``
-   * - Drop inside a bank
-     - 0.23%, limit 0.5%
-     - ``ipt_bank_signoff_5``
+     - 1.81% (12.7 mV at ``u_bank2``, 287.7, 65.5 um), limit 2.5%
+     - ``bled_ipt_signoff_4``
+   * - ``VSS`` drop, top with banks
+     - 1.785% (12.5 mV at ``u_bank2``, 287.5, 65.5 um), limit 2.5%
+     - ``bled_ipt_signoff_4``
+   * - Drop inside a bank, ``VDD`` and ``VSS``
+     - 0.23% and 0.22%, limit 0.5%
+     - ``ipt_bank_signoff_7``
 
-The grid was redesigned from the drop analysis (record ``bled_ipt_grid_1``). Run 11 measured:
-
-=====================================  ==================================================
-Figure                                 Value (run ``bled_ipt_signoff_3``)
-=====================================  ==================================================
-``VDD`` drop                           1.81%, 12.70 mV at ``u_bank2`` (287.7, 65.5) um
-``VSS`` drop                           1.78%, 12.49 mV at ``u_bank2`` (287.5, 65.5) um
-Router violations, LVS shorts          0 and 0
-Setup at SS, hold at FF                -74.6 ps (363 endpoints), -0.30 ps (1 endpoint)
-=====================================  ==================================================
-
-Each bank counts 20.91 mW there: six SRAMs at the specification's 3 mW per macro at full read
-rate and 2.91 mW of logic from the bank's own power run.
+In the top's analysis each bank draws 20.91 mW: six SRAMs at the specification's 3 mW per macro
+at full read rate, and 2.91 mW of logic from the earlier bank's power run. The logic of the bank
+of record draws 3.09 mW on the same workload (38.11 mW, of which 35.02 mW in its SRAMs). The
+drop maps are ``runs/bled_ipt_drop_VDD.png`` and ``runs/ipt_bank_drop_VDD.png`` with their
+``VSS`` twins.
 
 Cells, scan and clock gating
 ----------------------------
 
 The audit (``scripts/audit_cells.tcl``), the scan report (``scripts/scan_report.tcl``) and the
-gating report (``scripts/gating_report.tcl``) ran on the final databases of runs
-``bled_ipt_route_4`` and ``ipt_bank_eco_2``.
+gating report (``scripts/gating_report.tcl``) ran on the final databases of the top after its
+ECO (run ``bled_ipt_eco_1``) and of the bank of record (run ``ipt_bank_eco_6``). The ECO adds
+clock, repair and hold cells to the top but no register.
 
 =======================================  ====================  ====================
 Figure                                   Top                   Bank
 =======================================  ====================  ====================
-Cells, fill and taps excluded            39,120                17,993
+Final cells                              43,451 without fill,  17,274 without fill
+                                         taps and banks
 Cells outside the approved list          0                     0
-SLVT share (limit 28%)                   0.8%                  2.4%
-Flops on a scan chain                    7,517 of 7,525        3,427 of 3,427
-Chains (length)                          8 of 928 or 929 on    4 of 856 or 857
+SLVT share (limit 28%)                   1.7%                  5.5%
+Flops on a scan chain                    7,508 of 7,516        3,428 of 3,428
+Chains (length)                          8 of 927 or 928 on    4 of 857
                                          ``clk``, 1 of 86 on
                                          ``mgmt_clk``
 Lockup latches                           0                     0
-Registers behind a clock gate            6,049 of 7,525        3,218 of 3,427
+Registers behind a clock gate            6,040 of 7,516        3,218 of 3,428
                                          (80.4%)               (93.9%)
 Ungated with an enable, no reason        93 in 18 groups       78 in 31 groups
 =======================================  ====================  ====================
@@ -298,7 +342,10 @@ The top's 41 scan ports carry 32 bank chains (``scan_in[4b+k]`` to ``u_bankb/sca
 its own nine. Every chain stays on one clock and within one level, so no lockup latch is needed.
 The eight flops off the chains are the stages of the two reset synchronizers and the two
 handshake synchronizers, which stay plain flops by design (``test_mode`` bypasses the reset
-ones). Every chain's links were traced in the database and match the stitcher's order.
+ones). Every chain's links were traced in the database and match the stitcher's order. Shift
+through all 41 chains of the final netlists passes, and a copy with one chain broken fails on
+that chain (``make -C flow/bled_ipt scan scan-broken``, after ``bled_ipt_eco_1``). The bank's four chains pass the
+same test on the bank of record.
 
 Full clock gating is asked for, and the plan sets no share below it. Of the top's 1,476 ungated
 registers, 1,152 are the pass-through stages (no valid, so nothing to gate), 8 are synchronizer
@@ -306,12 +353,13 @@ stages and 223 load every cycle. Without the pass-through the top is 94.9% gated
 93 top and 78 bank registers have an enable after synthesis but no gate: the reorder-buffer head
 and tail pointers, the update queue pointers, the handshake levels and, in the bank, the
 relocation engine's step and write registers, the error-injection settings and the clear
-address. They are findings, listed by name in the gating reports.
+address. They are findings, listed by name in ``runs/bled_ipt_gating.txt`` and
+``runs/ipt_bank_gating.txt``.
 
 Targets and measured results
 ----------------------------
 
-The figures are the README's, with their runs.
+Each figure names the run it was measured in.
 
 .. list-table::
    :header-rows: 1
@@ -338,57 +386,84 @@ The figures are the README's, with their runs.
      - 11.98 um (``bled_ipt_grt_1``)
    * - Setup at 1.0 GHz, SS
      - WNS 0
-     - bank -11.4 ps (``ipt_bank_signoff_5``), top -116.3 ps (``bled_ipt_signoff_2``), flat
-       -171.4 ps (``runs/bled_ipt_flat_timing.txt``)
+     - bank +1.2 ps (``ipt_bank_signoff_7``); top -51.2 ps, 77 endpoints
+       (``bled_ipt_signoff_4``); flat -51.2 ps, 82 endpoints (``runs/bled_ipt_flat_timing.txt``)
    * - Hold, FF
      - WNS 0
-     - bank -0.26 ps, top met, flat +7.7 ps
+     - bank +9.1 ps; top and flat -15.0 ps at FF and -6.0 ps at TT on SI pins
+       (``bled_ipt_signoff_4``)
+   * - Port-register skew, SS
+     - at most 50 ps
+     - bank 16.4 ps; top 34.2 ps (``bled_ipt_signoff_4``)
+   * - Register clock-pin slew, TT
+     - at most 60 ps
+     - bank 43.5 ps; top 51.6 ps (``bled_ipt_signoff_4``)
    * - Cells outside the list, SLVT share
      - 0, at most 28%
-     - 0 and 0; bank 2.4%, top 0.8%
+     - 0 and 0; bank 5.5%, top 1.7% (``bled_ipt_eco_1``)
    * - Static drop
      - 0.5% bank, 2.5% top
-     - bank 0.23%, top ``VDD`` 8.17%, ``VSS`` not computed
+     - bank 0.23% and 0.22%; top 1.81% and 1.785% (``bled_ipt_signoff_4``)
    * - Detailed-route violations, top
      - 0
-     - 2,589 (``bled_ipt_route_4``)
+     - 0, and routing, LVS and DRC pass (``bled_ipt_signoff_4``)
    * - Full sign-off
      - SIGNOFF PASS
-     - bank SIGNOFF OPEN, top SIGNOFF FAIL (``ipt_bank_signoff_5``, ``bled_ipt_signoff_2``)
+     - bank SIGNOFF PASS (``ipt_bank_signoff_7``); top SIGNOFF FAIL, 26 checks pass, slack and
+       crossings fail, electrical open (``bled_ipt_signoff_4``)
 
 Known limits of the views
 -------------------------
 
 * ``fakeram_256x64`` has only a typical view (0.7 V, 25 C). Timing through it carries a 10%
   derate instead of 5%, and every figure that rests on it is an estimate.
-* The bank's Liberty has no condition on ``scan_en``, so its scan arcs are timed in function too.
-  The top's worst setup path (``scan_in[14]`` into ``u_bank3/scan_in[2]``) is such an arc.
-* A Liberty view leaves out every path inside its level. Flat timing across both levels
-  (``make -C flow flat-timing``) read setup 55 ps worse at SS than the top on the bank's views.
-* The slow view of the top gives ``clk`` a maximum clock-tree path of 335 ps, below its minimum
-  of 541 ps, where the typical and fast views are in order (516 over 410, 433 over 335). The
-  value is close to the bank pins' arrival at SS (339 ps), so the writer appears to take it for
-  the maximum. Use the insertion table above for the slow corner.
+* The views of both levels keep arcs on the scan ports in function. The bank's view is written
+  with ``scan_en`` free, and the top's with ``scan_en`` at 0 but without the cut, while the scan
+  cells' SI arcs do not depend on ``scan_en``. A chip that reads the views without cutting the
+  scan ports will see setup misses on them that do not exist in function.
+* A Liberty view leaves out every path inside its level. In run 11, flat timing across both
+  levels (``make -C flow flat-timing``) read setup 16 ps worse at SS than the top's sign-off on
+  the bank's views (-90.5 against -74.6 ps). On the ECO's result both read -51.2 ps at the same
+  top endpoint.
+* The slow view of run 9's top gave ``clk`` a maximum clock-tree path of 335 ps, below its
+  minimum of 541 ps. The views of the layout of record (``make handoff`` after
+  ``bled_ipt_eco_1``) are in order at every corner: 484 to 732 ps at SS, 362 to 557 ps at TT and
+  293 to 461 ps at FF.
 * ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain input pins. The view check matches
   supplies by name only.
-* The views and parasitics come from a layout whose router stopped with violations in the band,
-  so its timing can still move when the routing is finished.
 
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure. For the chip these matter most:
+These misses of the top of record and its bank matter most for the chip:
 
-=====================================  ==========================================================
-Item                                   State
-=====================================  ==========================================================
-Top setup                              -74.6 ps at SS, 363 endpoints, TNS -11.85 ns (run 11);
-                                       output setup -77.0 ps on scan outputs; hold -0.30 ps
-Top clocks                             port-register skew 85.5 ps at SS against 50, clock-pin
-                                       slew 85.3 ps at TT against 60
-Top scan-end slew                      55 pins over 0.32 ns at SS, worst ``scan_out[32]`` 0.94 ns
-Bank                                   setup -11.4 ps (9 endpoints), hold -0.26 ps (1 endpoint)
-=====================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - State
+   * - Top setup and hold
+     - Setup misses by 51.2 ps at SS on 77 endpoints (TNS -1.04 ns), worst at the schedulers'
+       oldest-entry picks (``u_scheduler0.oldest_bank[6]``). Flat timing agrees and puts the worst
+       paths across the bank boundary at the reorder entries' answer-gate enables (-32.7 ps). Hold
+       misses by 15.0 ps at FF (4 endpoints) and 6.0 ps at TT (1 endpoint), every one on the SI
+       pin of a reorder-entry key register in ``u_lookup0``. Run 11 missed setup by 74.6 ps on 363
+       endpoints.
+   * - Scan input crossings
+     - Since ``func`` cuts the scan inputs, the crossing check takes the 32 paths from
+       ``scan_in[31:0]`` into the banks' ``scan_in`` pins as asynchronous crossings. They are
+       listed since (scheme ``other``, func only, on the scan isolation proof), and ``crossings``
+       then passes (``bled_ipt_cross_3``).
+   * - Top signal slew
+     - 12 pins over 0.32 ns at SS and 2 at TT and FF, worst ``pass_repeater_11833/A`` at 421 ps,
+       a pass-through repeater fed across a bank. Run 11 had 55 at SS, worst ``scan_out[32]`` at
+       0.94 ns.
+   * - Bank setup margin
+     - +1.2 ps at SS on a command key input, a path that each new routing has moved by tens of
+       picoseconds.
+   * - Clock gating
+     - 93 top and 78 bank registers have an enable but no gate.
 
 Rebuilding
 ----------
@@ -397,8 +472,8 @@ The package builds from a checkout with the installed tools:
 
 .. code-block:: text
 
-   make bank        # bank to GDS, its views, scan shift and audit
-   make top         # top to GDS and its views (builds the bank first)
+   make bank        # bank to GDS through both ECO rounds, its views, scan shift and audit
+   make top         # top to GDS through its ECO, and its views (builds the bank first)
    make handoff     # top's views again, then build/handoff with its MANIFEST
 
 ``make handoff`` stops when any view or layout file of either level is missing, when the views
