@@ -5,8 +5,8 @@ The plan was reviewed twice before design work, by reading it against the Bled-I
 hand-off sheet and working concrete cases through it. Findings R1 to R10 came from the first
 review and cases S1 to S5 from the second. Each case below held for the plan as it then stood.
 Case T1 came later from the placed timing of the top, cases T2 to T6 from the top's first
-routed layout and its sign-off, and cases T7 to T10 from the sign-off of top run 11 and the bank's
-last open run. Their changes were checked by the testbench, the throughput model
+routed layout and its sign-off, cases T7 to T10 from the sign-off of top run 11 and the bank's
+last open run, and case T11 from the first round of the top's post-route ECO. Their changes were checked by the testbench, the throughput model
 and the runs named, and have not had a separate review by reviewers who had no part in them.
 The fixes are in the implementation plan and in *Bled-IPT interface*. The Status column names the
 run that decides each case until its result is recorded.
@@ -272,3 +272,18 @@ run that decides each case until its result is recorded.
      - Bank and top benches (post-reset clear, ``+test=power_up``), bank sign-off ``slack``.
      - Bank SIGNOFF PASS (``ipt_bank_signoff_7``); the top's bench passes in
        ``bled_ipt_signoff_4``
+   * - T11
+     - After the first round of the top's post-route ECO, the level-1 clock buffer of each of
+       lookup port 0's reorder entries drove 19 to 33 leaf buffers over up to 170 um, with up to
+       255 ps of slew at SS: the registers behind them came up to 140 ps late, which made the
+       worst setup path (entry 9 into the scheduler's oldest-entry pick, -51.2 ps) and the hold
+       misses on scan hops into the entries (-15.0 ps at FF).
+     - medium
+     - A second ECO round gives each such net one more level (groups of at most 8 loads, the
+       driver raised to the strongest clock buffer), then balances the port branches again
+       and repairs in ``func``.
+     - The round's fresh extraction, sign-off ``slack`` and ``clocks``, the clock report.
+     - Not fixed: after run ``bled_ipt_eco_2`` the latest register at SS moved from 740.6 to
+       785.9 ps (register skew 276.4 ps); the entries' registers are spread along the band,
+       which only a new placement changes. Setup and hold are taken up by the third round
+       (``bled_ipt_eco_3``) and the top's sign-off after it

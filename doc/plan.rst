@@ -507,6 +507,30 @@ bank view's insertion delay asks for, and then moves each branch of port registe
 gate, or else its leaf buffer) by a delay buffer or one level up the tree until its registers lie
 within 30 ps of the register mean. That leaves 20 ps of the 50 ps limit for the new routing.
 
+A second round of the ECO (``flow/bled_ipt/eco2.tcl`` with ``eco2_clock.tcl``) starts from the
+first round's routed result. Its extraction showed the cause of the widest register skew: in the
+gated tree of each of lookup port 0's reorder entries, the level-1 buffer (BUFx8) drove 19 to 33
+leaf buffers spread over up to 170 um of the band, with 157 to 255 ps of slew at SS at their
+inputs, so that the registers behind them arrived up to 140 ps after the rest of their entry. The
+post-CTS split hangs each copy of a split leaf on its parent net, and judged the parent on
+placement estimates. The round gives each such net one more level (groups of at most 8 loads, a
+buffer of the driver's kind at each group's centroid, the driver raised to the strongest clock
+buffer of the list), and then repeats the first round's steps. It did not bring those registers
+forward (run ``bled_ipt_eco_2``): the groups' loads are themselves leaf buffers spread over the
+entry, so the driver's wire stayed about as long and the extra level added a buffer, and the
+latest register at SS moved from 740.6 to 785.9 ps. The late registers of lookup port 0's
+entries come from the placement of each entry's registers along the band, which a post-route
+stage cannot change. A new build of the top should place each entry's registers together, or
+build the gated trees of those entries from their placed registers with the tree builder rather
+than by splitting leaves.
+
+The clock stage edits the tree in the database, and the extracted parasitics, read again after
+it, hold each edited net as it was, so that the repair after it saw the edited branches early
+and fast; both rounds' new routing took back what the repair had reached (runs
+``bled_ipt_eco_1`` and ``bled_ipt_eco_2``). The third round (``flow/bled_ipt/eco3.tcl``) repairs
+only the data paths, on an extraction that holds every net as routed, and ends with flavour swaps
+on the routed result, which keep every wire (``flow/bled_ipt/eco_swap.tcl``).
+
 Both domains use synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Each
 reset pin goes to a two-flop synchronizer with asynchronous assertion (``ipt_reset_sync``), then
 through two plain flops whose output is the domain's synchronous reset. Assertion therefore

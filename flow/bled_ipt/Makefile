@@ -24,7 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 .NOTPARALLEL:
 
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco eco2 eco3 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -74,12 +74,12 @@ route: grt
 flow-final: route
 	$(TOP_ORFS) finish
 
-# Post-route repair on the routed parasitics, as variant eco of the finished top, whose result
-# is the top of record. It balances the clock branches of the port registers and the bank branch,
-# splits slow clock leaves, buffers long nets that stay over the slew limit, and repairs setup
-# and hold; only the nets that changed are routed again (eco.tcl, eco_clock.tcl). The stage is
-# skipped when the finished top, the scripts, the constraints and the bank views are the ones
-# that it last ran on.
+# Post-route repair on the routed parasitics, as variant eco of the finished top, in three
+# rounds, each on the last one's result. The first balances the clock branches of the port
+# registers and the bank branch, splits slow clock leaves, buffers long nets that stay over the
+# slew limit, and repairs setup and hold; every signal wire is then routed again along the kept
+# global routes (eco.tcl, eco_clock.tcl). Each round is skipped when its source, its scripts,
+# the constraints and the bank views are the ones that it last ran on.
 TOP_ECO_RESULTS := $(TOP)/results/asap7/bled_ipt/eco
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CURDIR)/eco.tcl $(CURDIR)/eco_clock.tcl \
 	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
@@ -99,11 +99,63 @@ eco: flow-final
 		md5sum $(TOP_ECO_INPUTS) >$(TOP_ECO_STAMP); \
 	fi
 
-final: eco
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP)/final.odb
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP)/final.spef
+# Second round on the first round's result, as variant eco2.
+# The first round's new routing of every wire took back its setup and hold margins, and its
+# result showed slow inner clock nets in lookup port 0's reorder entries (eco2.tcl,
+# eco2_clock.tcl).
+TOP_ECO2_RESULTS := $(TOP)/results/asap7/bled_ipt/eco2
+TOP_ECO2_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(CURDIR)/eco2.tcl \
+	$(CURDIR)/eco_clock.tcl $(CURDIR)/eco2_clock.tcl \
+	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
+	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
+TOP_ECO2_STAMP = $(TOP_ECO2_RESULTS)/inputs.md5
+
+eco2: eco
+	@if [ -f $(TOP_ECO2_STAMP) ] && [ -f $(TOP_ECO2_RESULTS)/6_final.odb ] && \
+		md5sum $(TOP_ECO2_INPUTS) | cmp -s - $(TOP_ECO2_STAMP); then \
+		echo "eco2: inputs unchanged since the last ECO, kept"; \
+	else \
+		rm -f $(TOP_ECO2_STAMP) && \
+		$(TOP_ORFS) FLOW_VARIANT=eco2 clean_finish && \
+		$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco2.tcl ECO_SOURCE=$(TOP_ECO_RESULTS) \
+			RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds && \
+		md5sum $(TOP_ECO2_INPUTS) >$(TOP_ECO2_STAMP); \
+	fi
+
+# Third round on the second round's result, as variant eco3, whose result is the top of record:
+# the data paths repaired again without the clock stage, whose edits the second round's repair
+# had read on stale parasitics (eco3.tcl runs eco2.tcl without its clock stage), then flavour
+# swaps on the routed result, which keep every wire (eco_swap.tcl).
+TOP_ECO3_RESULTS := $(TOP)/results/asap7/bled_ipt/eco3
+TOP_ECO3_INPUTS = $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef $(CURDIR)/eco3.tcl \
+	$(CURDIR)/eco2.tcl $(CURDIR)/eco_clock.tcl $(CURDIR)/eco2_clock.tcl $(CURDIR)/eco_swap.tcl \
+	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
+	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
+TOP_ECO3_STAMP = $(TOP_ECO3_RESULTS)/inputs.md5
+
+eco3: eco2
+	@if [ -f $(TOP_ECO3_STAMP) ] && [ -f $(TOP_ECO3_RESULTS)/6_final.odb ] && \
+		md5sum $(TOP_ECO3_INPUTS) | cmp -s - $(TOP_ECO3_STAMP); then \
+		echo "eco3: inputs unchanged since the last ECO, kept"; \
+	else \
+		rm -f $(TOP_ECO3_STAMP) && \
+		$(TOP_ORFS) FLOW_VARIANT=eco3 clean_finish && \
+		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco3.tcl ECO_SOURCE=$(TOP_ECO2_RESULTS) \
+			RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
+		$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds && \
+		md5sum $(TOP_ECO3_INPUTS) >$(TOP_ECO3_STAMP); \
+	fi
+
+# The variant whose result is the top of record, for the views and pictures made from it
+TOP_FINAL_VARIANT := eco3
+
+final: eco3
+	cp $(TOP_ECO3_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_ECO3_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_ECO3_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_ECO3_RESULTS)/6_final.spef $(TOP)/final.spef
 
 # Feed points of the drop analysis, from the floorplan's bumps
 bumps:
@@ -112,11 +164,11 @@ bumps:
 # Hand-off views of the top of record, one corner a session
 handoff: final
 	mkdir -p $(TOP)/views
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=slow SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_slow
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=fast SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_fast
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/views.tcl CORNERS=typical SIGNOFF_MODE=views \
 		VIEWS_DIR=$(TOP)/views RUN_LOG_NAME_STEM=7_views_typical
 	cp $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds $(TOP)/views/
 	cp $(PROJECT)/constraints/bled_ipt.sdc $(TOP)/views/
@@ -186,7 +238,7 @@ congestion-picture:
 ROUTE_REPORT ?= $(TOP)/reports/asap7/bled_ipt/base/5_route_drc.rpt
 
 route-picture:
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/shapes.tcl RUN_LOG_NAME_STEM=final_shapes \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/shapes.tcl RUN_LOG_NAME_STEM=final_shapes \
 		PICTURE_DESIGN=6_final.odb PICTURE_SDC=6_final.sdc PICTURE_SHAPES=$(TOP)/final_shapes.txt
 	$(PYTHON_EXE) $(CURDIR)/picture.py $(TOP)/final_shapes.txt $(PROJECT)/runs/bled_ipt_route.png 1260 \
 		$(ROUTE_REPORT)
