@@ -126,10 +126,11 @@ eco2: eco
 # Third round on the second round's result, as variant eco3, whose result is the top of record:
 # the data paths repaired again without the clock stage, whose edits the second round's repair
 # had read on stale parasitics (eco3.tcl runs eco2.tcl without its clock stage), then flavour
-# swaps on the routed result, which keep every wire (eco_swap.tcl).
+# swaps on the routed result for setup and for the last slew misses, which keep every wire
+# (eco_swap.tcl, eco_slew.tcl).
 TOP_ECO3_RESULTS := $(TOP)/results/asap7/bled_ipt/eco3
 TOP_ECO3_INPUTS = $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef $(CURDIR)/eco3.tcl \
-	$(CURDIR)/eco2.tcl $(CURDIR)/eco_clock.tcl $(CURDIR)/eco2_clock.tcl $(CURDIR)/eco_swap.tcl \
+	$(CURDIR)/eco2.tcl $(CURDIR)/eco_clock.tcl $(CURDIR)/eco2_clock.tcl $(CURDIR)/eco_swap.tcl $(CURDIR)/eco_slew.tcl \
 	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
 	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
 TOP_ECO3_STAMP = $(TOP_ECO3_RESULTS)/inputs.md5
@@ -144,6 +145,7 @@ eco3: eco2
 		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco3.tcl ECO_SOURCE=$(TOP_ECO2_RESULTS) \
 			RUN_LOG_NAME_STEM=6_eco && \
 		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
+		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew && \
 		$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds && \
 		md5sum $(TOP_ECO3_INPUTS) >$(TOP_ECO3_STAMP); \
 	fi
