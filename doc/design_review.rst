@@ -259,8 +259,8 @@ run that decides each case until its result is recorded.
        runs over 70 um get buffers along their path, moved off the banks to the nearest channel
        or band edge.
      - Sign-off ``electrical``.
-     - Open: 12 pins at SS after the ECO's new routing (from 55), worst a pass-through repeater at
-       421 ps (``bled_ipt_signoff_4``)
+     - Open: 1 pin at SS after the third ECO round (from 55, then 12), the input of a
+       pass-through repeater at 330 ps (``bled_ipt_signoff_6``)
    * - T10
      - In the bank, ``clear_start`` came from the top through its port buffer and two OR3 gates
        into the engine's ready flop and missed setup by 11.4 ps at SS; the approved list has no
@@ -285,5 +285,6 @@ run that decides each case until its result is recorded.
      - The round's fresh extraction, sign-off ``slack`` and ``clocks``, the clock report.
      - Not fixed: after run ``bled_ipt_eco_2`` the latest register at SS moved from 740.6 to
        785.9 ps (register skew 276.4 ps); the entries' registers are spread along the band,
-       which only a new placement changes. Setup and hold are taken up by the third round
-       (``bled_ipt_eco_3``) and the top's sign-off after it
+       which only a new placement changes. After the third round (``bled_ipt_eco_3``) hold
+       passes at every corner and setup misses by 17.2 ps on four update-port inputs
+       (``bled_ipt_signoff_6``)

@@ -60,8 +60,8 @@ Fixes
 Result
 ------
 
-The round ran for 80 minutes at 8 threads (commit of this record's landing, its first attempt
-having stopped at the clock stage); detailed routing of every signal wire ended with zero
+The round ran for 80 minutes at 8 threads (scripts of commit 7c0d17a; a first attempt had
+stopped at the clock stage on a name taken by the first round); detailed routing of every signal wire ended with zero
 violations. The readings are the flow's, in ``func``, on the round's fresh extraction:
 
 .. code-block:: text

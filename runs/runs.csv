@@ -47,3 +47,6 @@ ipt_bank_eco_6,648cd44,final,8.3,0.0,12.3,0,0,2824
 ipt_bank_signoff_7,648cd44,signoff,1.2,0.0,9.1,0,0,2824
 bled_ipt_eco_1,c5557a8,final,-69.6,-1327.2,-15.0,0,0,
 bled_ipt_signoff_4,c5557a8,signoff,-51.2,-1044,-15.0,0,0,7364
+bled_ipt_eco_2,7c0d17a,final,-36.7,-430.9,-21.1,0,0,
+bled_ipt_eco_3,df0fd39,final,-16.5,,13.1,0,0,
+bled_ipt_signoff_6,df0fd39,signoff,-17.2,-42.7,13.1,0,0,7415

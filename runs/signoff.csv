@@ -10,11 +10,11 @@ bled_ipt,core_area_um2,151743
 bled_ipt,die_area_um2,151743
 bled_ipt,excepted_endpoints,438
 bled_ipt,exceptions,14
-bled_ipt,hold_slack_ns,-0.014979
+bled_ipt,hold_slack_ns,0.013055
 bled_ipt,max_delays_ns,11
 bled_ipt,period_ns,1
 bled_ipt,power_mw,203.232
-bled_ipt,setup_slack_ns,-0.051245
+bled_ipt,setup_slack_ns,-0.017214
 bled_ipt,synth_cells,26294
 bled_ipt,timed_endpoints,36174
 bled_ipt,wire_length_um,1.15791e+06
