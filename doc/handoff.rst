@@ -8,14 +8,15 @@ These notes are for the chip team that places the block.
 **The block is not signed off.** The bank of record passes its sign-off (SIGNOFF PASS, 28 checks,
 run ``ipt_bank_signoff_7``). It is the bank placed again with its pins fixed and taken through two
 rounds of the post-route ECO (runs ``ipt_bank_eco_5`` and ``ipt_bank_eco_6``, commit 648cd44). The
-top of record is run 11 (commit aed1189) followed by its post-route ECO (run ``bled_ipt_eco_1``,
-commit c5557a8). The ECO added or resized 1,599 cells, 761 of them hold buffers, and routed every
-signal wire again to zero router violations. Its sign-off (run ``bled_ipt_signoff_4``) gives
-SIGNOFF FAIL with 26 checks passed. Setup, hold and an unlisted crossing on the scan inputs fail,
-and 12 slew misses are open (see Open items). Every figure below names the run it comes from. A top
-figure marked run 11 was measured before the ECO and has not been taken again on its result. The
-package of this layout was written by ``make handoff`` with its view check, and its manifest is
-kept as ``runs/handoff_MANIFEST.txt``.
+top of record is run 11 (commit aed1189) followed by three rounds of its post-route ECO (runs
+``bled_ipt_eco_1`` to ``bled_ipt_eco_3``, commits c5557a8, 7c0d17a and df0fd39). Each round
+repaired on the last one's extraction and routed every signal wire again to zero router
+violations, and the last ended with flavour swaps that keep every wire. Its sign-off (run
+``bled_ipt_signoff_6``) gives SIGNOFF FAIL with 27 checks passed: setup misses by 17.2 ps at SS on
+four inputs of the update port, and one pin is 10 ps over the slew limit at SS (see Open items).
+Every figure below names the run it comes from. A top figure marked run 11 was measured before
+the ECO and has not been taken again on its result. The package of this layout was written by
+``make handoff`` with its view check, and its manifest is kept as ``runs/handoff_MANIFEST.txt``.
 
 Package
 -------
@@ -191,25 +192,25 @@ Clocks
 
 ``clk`` enters at the south centre and ``mgmt_clk`` at the north centre. Both trees are built and
 propagated in the views. The table gives the insertion delay from the clock pin in ps on the top
-of record (run ``bled_ipt_eco_1``), measured by ``make -C flow clock-report LEVEL=bled_ipt``
+of record (run ``bled_ipt_eco_3``), measured by ``make -C flow clock-report LEVEL=bled_ipt``
 without the SDC's derates.
 
 =======================================  =======  =======  =======
 Insertion (ps)                           SS       TT       FF
 =======================================  =======  =======  =======
-``clk`` at top registers, mean           598.5    453.4    370.6
-``clk`` at top registers, min to max     507-741  377-562  304-465
-``clk`` register skew                    234.0    184.8    160.5
-``clk`` at the eight bank clock pins     357.6    275.1    226.9
-``mgmt_clk`` at registers, mean          240.2    169.7    131.8
-Worst slew at a ``clk`` register pin     61.1     51.6     47.6
+``clk`` at top registers, mean           599.2    453.4    370.0
+``clk`` at top registers, min to max     509-784  378-600  304-497
+``clk`` register skew                    275.7    221.4    192.8
+``clk`` at the eight bank clock pins     358.4    275.9    227.7
+``mgmt_clk`` at registers, mean          239.8    169.6    131.7
+Worst slew at a ``clk`` register pin     57.9     50.3     47.0
 =======================================  =======  =======  =======
 
 Each bank's clock pin is driven early, by about the bank's own insertion, so that the bank's
 registers and the top's meet across the crossbars. Inside the bank of record the registers are
 reached 246.9 ps after the clock pin at SS, 187.6 ps at TT and 155.1 ps at FF
-(``runs/ipt_bank_clock_report.txt``). The bank pins are reached 240.9 ps before the top's
-register mean at SS, so the bank registers sit 6 ps after the top's mean (9 ps at TT, 11 ps at
+(``runs/ipt_bank_clock_report.txt``). The bank pins are reached 240.8 ps before the top's
+register mean at SS, so the bank registers sit 6 ps after the top's mean (10 ps at TT, 13 ps at
 FF). Run 11's tree had been built for the earlier bank, whose insertion was about 300 ps at SS,
 and with the bank of record its bank registers would have sat about 34 ps ahead of the top's.
 
@@ -224,19 +225,27 @@ The port registers are those on the ``func`` mode's port paths, so the chains' f
 flops no longer count now that the scan ports are cut. One of them stood 85.5 ps from the mean
 at SS in run 11.
 
-The ECO's own log gives the result. The branches ended at most 35.9 ps from the mean on the
-stage's estimates, and after the new routing its extracted timing (with the 5% derate) reads:
+The first round's own log gives the result. The branches ended at most 35.9 ps from the mean on
+the stage's estimates, and after the new routing its extracted timing (with the 5% derate) read:
 
 .. code-block:: text
 
    ECO clock report: register mean 628.4 ps, 1622 port registers from -34.5 to 34.0 ps of it, worst u_pass_through.pt_out_data[412]$_DFF_P_/CLK
 
-Sign-off (run ``bled_ipt_signoff_4``) puts every one of the 1,622 port registers within 34.2 ps of
-the mean at SS, 32.2 ps at TT and 29.9 ps at FF, against 85.5 ps at SS in run 11 and the limit of
-50 ps. The leaf splits brought the worst register clock pin to 51.6 ps at TT, against 85.3 ps in
-run 11 and the limit of 60 ps. The split leaves' own buffers are driven slowly, up to 255.3 ps at
-SS at ``clk_leaf_split_352/A``. That is under the design's 320 ps limit, and the SDC sets no
-separate limit on clock paths.
+The second round gave the level-1 clock nets of lookup port 0's fourteen reorder entries, which
+drove 19 to 33 leaf buffers spread over up to 170 um with up to 255 ps of slew at SS, one more
+level of buffers. That did not bring their registers forward: the latest register at SS moved
+from 740.6 to 784 ps, and the register skew from 234.0 to 275.7 ps (``runs/bled_ipt_eco_2.rst``).
+The entries' registers are spread along the band, which only a new placement changes. The third
+round made no clock edit; its flavour swaps gave three leaf buffers of ``u_update``'s port
+registers a slower flavour.
+
+Sign-off (run ``bled_ipt_signoff_6``) puts every one of the 1,622 port registers within 27.8 ps
+of the mean at SS, 24.2 ps at TT and 23.4 ps at FF, against 85.5 ps at SS in run 11 and the
+limit of 50 ps, and the worst register clock pin at 50.3 ps at TT, against 85.3 ps in run 11 and
+the limit of 60 ps. Inner clock buffers are driven more slowly, up to 206.1 ps at SS at
+``clk_leaf_split_377/A``. That is under the design's 320 ps limit, and the SDC sets no separate
+limit on clock paths.
 
 Resets and the register port
 ----------------------------
@@ -292,17 +301,17 @@ bump given as five points 4 um apart along its strap.
      - Value
      - Run
    * - Power of the top, workload at TT
-     - 203.2 mW, each bank counted at 20.91 mW
-     - ``bled_ipt_signoff_4``
+     - 203.3 mW, each bank counted at 20.91 mW
+     - ``bled_ipt_signoff_6``
    * - Power of a bank alone, its own workload at TT
      - 38.11 mW
      - ``ipt_bank_signoff_7``
    * - ``VDD`` drop, top with banks
      - 1.81% (12.7 mV at ``u_bank2``, 287.7, 65.5 um), limit 2.5%
-     - ``bled_ipt_signoff_4``
+     - ``bled_ipt_signoff_6``
    * - ``VSS`` drop, top with banks
      - 1.785% (12.5 mV at ``u_bank2``, 287.5, 65.5 um), limit 2.5%
-     - ``bled_ipt_signoff_4``
+     - ``bled_ipt_signoff_6``
    * - Drop inside a bank, ``VDD`` and ``VSS``
      - 0.23% and 0.22%, limit 0.5%
      - ``ipt_bank_signoff_7``
@@ -318,16 +327,17 @@ Cells, scan and clock gating
 
 The audit (``scripts/audit_cells.tcl``), the scan report (``scripts/scan_report.tcl``) and the
 gating report (``scripts/gating_report.tcl``) ran on the final databases of the top after its
-ECO (run ``bled_ipt_eco_1``) and of the bank of record (run ``ipt_bank_eco_6``). The ECO adds
-clock, repair and hold cells to the top but no register.
+first ECO round (run ``bled_ipt_eco_1``) and of the bank of record (run ``ipt_bank_eco_6``); the
+audit ran again after the third round (run ``bled_ipt_eco_3``). The ECO rounds add clock, repair
+and hold cells to the top but no register, and leave the chains' order as it was.
 
 =======================================  ====================  ====================
 Figure                                   Top                   Bank
 =======================================  ====================  ====================
-Final cells                              43,451 without fill,  17,274 without fill
+Final cells                              43,921 without fill,  17,274 without fill
                                          taps and banks
 Cells outside the approved list          0                     0
-SLVT share (limit 28%)                   1.7%                  5.5%
+SLVT share (limit 28%)                   2.0%                  5.5%
 Flops on a scan chain                    7,508 of 7,516        3,428 of 3,428
 Chains (length)                          8 of 927 or 928 on    4 of 857
                                          ``clk``, 1 of 86 on
@@ -344,7 +354,7 @@ The eight flops off the chains are the stages of the two reset synchronizers and
 handshake synchronizers, which stay plain flops by design (``test_mode`` bypasses the reset
 ones). Every chain's links were traced in the database and match the stitcher's order. Shift
 through all 41 chains of the final netlists passes, and a copy with one chain broken fails on
-that chain (``make -C flow/bled_ipt scan scan-broken``, after ``bled_ipt_eco_1``). The bank's four chains pass the
+that chain (``make -C flow/bled_ipt scan scan-broken``, after ``bled_ipt_eco_3``). The bank's four chains pass the
 same test on the bank of record.
 
 Full clock gating is asked for, and the plan sets no share below it. Of the top's 1,476 ungated
@@ -386,31 +396,31 @@ Each figure names the run it was measured in.
      - 11.98 um (``bled_ipt_grt_1``)
    * - Setup at 1.0 GHz, SS
      - WNS 0
-     - bank +1.2 ps (``ipt_bank_signoff_7``); top -51.2 ps, 77 endpoints
-       (``bled_ipt_signoff_4``); flat -51.2 ps, 82 endpoints (``runs/bled_ipt_flat_timing.txt``)
+     - bank +1.2 ps (``ipt_bank_signoff_7``); top -17.2 ps, 4 endpoints
+       (``bled_ipt_signoff_6``); flat -20.3 ps, the same 4 endpoints (``runs/bled_ipt_flat_timing.txt``)
    * - Hold, FF
      - WNS 0
-     - bank +9.1 ps; top and flat -15.0 ps at FF and -6.0 ps at TT on SI pins
-       (``bled_ipt_signoff_4``)
+     - bank +9.1 ps; top +13.1 ps at FF, +19.5 ps at TT (``bled_ipt_signoff_6``); flat
+       +7.5 ps at FF
    * - Port-register skew, SS
      - at most 50 ps
-     - bank 16.4 ps; top 34.2 ps (``bled_ipt_signoff_4``)
+     - bank 16.4 ps; top 27.8 ps (``bled_ipt_signoff_6``)
    * - Register clock-pin slew, TT
      - at most 60 ps
-     - bank 43.5 ps; top 51.6 ps (``bled_ipt_signoff_4``)
+     - bank 43.5 ps; top 50.3 ps (``bled_ipt_signoff_6``)
    * - Cells outside the list, SLVT share
      - 0, at most 28%
-     - 0 and 0; bank 5.5%, top 1.7% (``bled_ipt_eco_1``)
+     - 0 and 0; bank 5.5%, top 2.0% (``bled_ipt_eco_3``)
    * - Static drop
      - 0.5% bank, 2.5% top
-     - bank 0.23% and 0.22%; top 1.81% and 1.785% (``bled_ipt_signoff_4``)
+     - bank 0.23% and 0.22%; top 1.81% and 1.785% (``bled_ipt_signoff_6``)
    * - Detailed-route violations, top
      - 0
-     - 0, and routing, LVS and DRC pass (``bled_ipt_signoff_4``)
+     - 0, and routing, LVS and DRC pass (``bled_ipt_signoff_6``)
    * - Full sign-off
      - SIGNOFF PASS
-     - bank SIGNOFF PASS (``ipt_bank_signoff_7``); top SIGNOFF FAIL, 26 checks pass, slack and
-       crossings fail, electrical open (``bled_ipt_signoff_4``)
+     - bank SIGNOFF PASS (``ipt_bank_signoff_7``); top SIGNOFF FAIL, 27 checks pass, slack
+       and electrical fail, and the figure record, renewed since (``bled_ipt_signoff_6``)
 
 Known limits of the views
 -------------------------
@@ -423,12 +433,12 @@ Known limits of the views
   scan ports will see setup misses on them that do not exist in function.
 * A Liberty view leaves out every path inside its level. In run 11, flat timing across both
   levels (``make -C flow flat-timing``) read setup 16 ps worse at SS than the top's sign-off on
-  the bank's views (-90.5 against -74.6 ps). On the ECO's result both read -51.2 ps at the same
-  top endpoint.
+  the bank's views (-90.5 against -74.6 ps). On the third ECO round's result flat timing reads
+  3.1 ps worse than sign-off at the same endpoint (-20.3 against -17.2 ps).
 * The slow view of run 9's top gave ``clk`` a maximum clock-tree path of 335 ps, below its
   minimum of 541 ps. The views of the layout of record (``make handoff`` after
-  ``bled_ipt_eco_1``) are in order at every corner: 484 to 732 ps at SS, 362 to 557 ps at TT and
-  293 to 461 ps at FF.
+  ``bled_ipt_eco_3``) are in order at every corner: 486 to 776 ps at SS, 363 to 594 ps at TT and
+  293 to 493 ps at FF.
 * ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain input pins. The view check matches
   supplies by name only.
 
@@ -443,22 +453,18 @@ These misses of the top of record and its bank matter most for the chip:
 
    * - Item
      - State
-   * - Top setup and hold
-     - Setup misses by 51.2 ps at SS on 77 endpoints (TNS -1.04 ns), worst at the schedulers'
-       oldest-entry picks (``u_scheduler0.oldest_bank[6]``). Flat timing agrees and puts the worst
-       paths across the bank boundary at the reorder entries' answer-gate enables (-32.7 ps). Hold
-       misses by 15.0 ps at FF (4 endpoints) and 6.0 ps at TT (1 endpoint), every one on the SI
-       pin of a reorder-entry key register in ``u_lookup0``. Run 11 missed setup by 74.6 ps on 363
-       endpoints.
-   * - Scan input crossings
-     - Since ``func`` cuts the scan inputs, the crossing check takes the 32 paths from
-       ``scan_in[31:0]`` into the banks' ``scan_in`` pins as asynchronous crossings. They are
-       listed since (scheme ``other``, func only, on the scan isolation proof), and ``crossings``
-       then passes (``bled_ipt_cross_3``).
+   * - Top setup
+     - Setup misses by 17.2 ps at SS on 4 endpoints (TNS -42.7 ps): ``upd_cmd_data`` bits 30, 19,
+       8 and 4 into ``u_update.port_key``, which cross about 500 ps of repeaters from the pins on
+       the south edge to the update unit after the port budget's 400 ps. The leaf buffers that
+       clock those registers are on their slowest flavour and the repeaters on their fastest; a
+       clock delay ahead of the update port's gate would close it, and needs one more routing.
+       Flat timing reads -20.3 ps on the same four endpoints. Run 11 missed setup by 74.6 ps on 363 endpoints, the first ECO round by 51.2 ps
+       on 77. Hold passes at every corner.
    * - Top signal slew
-     - 12 pins over 0.32 ns at SS and 2 at TT and FF, worst ``pass_repeater_11833/A`` at 421 ps,
-       a pass-through repeater fed across a bank. Run 11 had 55 at SS, worst ``scan_out[32]`` at
-       0.94 ns.
+     - 1 pin over 0.32 ns at SS, ``pass_repeater_13204/A`` at 330 ps, the input of a
+       pass-through repeater whose driver is on its fastest flavour; none at TT and FF. The
+       first ECO round left 12 at SS, run 11 55, worst ``scan_out[32]`` at 0.94 ns.
    * - Bank setup margin
      - +1.2 ps at SS on a command key input, a path that each new routing has moved by tens of
        picoseconds.

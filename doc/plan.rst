@@ -679,19 +679,24 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
      - Setup WNS
      - Hold WNS
    * - Bank partition
-     - -11.4 ps in sign-off after the post-route ECO (run ``ipt_bank_signoff_5``)
-     - -0.26 ps at FF in sign-off (run ``ipt_bank_signoff_5``)
+     - +1.2 ps in sign-off after two rounds of the post-route ECO (run ``ipt_bank_signoff_7``)
+     - +9.1 ps at FF in sign-off (run ``ipt_bank_signoff_7``)
    * - Top
-     - -74.6 ps in sign-off after routing, 363 endpoints, the flow's estimate after global route
-       having met every functional path (run ``bled_ipt_signoff_3``, top run 11)
-     - -0.30 ps at FF in sign-off, one reset path (run ``bled_ipt_signoff_3``)
+     - -17.2 ps in sign-off after three rounds of the post-route ECO, 4 endpoints, the update
+       port's key inputs (run ``bled_ipt_signoff_6``); -74.6 ps and 363 endpoints after routing
+       (run ``bled_ipt_signoff_3``, top run 11)
+     - +13.1 ps at FF in sign-off (run ``bled_ipt_signoff_6``)
    * - Flat, across both levels
-     - -90.5 ps at SS, TT and FF met (``runs/bled_ipt_flat_timing.txt``, top run 11)
-     - -0.3 ps at FF, the same reset path
+     - -20.3 ps at SS on the same 4 endpoints, TT and FF met (``runs/bled_ipt_flat_timing.txt``,
+       after ``bled_ipt_eco_3``)
+     - +7.5 ps at FF, on a path into a bank
 
-The bank's post-route ECO stage closes its hold and clock-pin slew but, since it has to route the
-bank again in full, gives back setup and slew (run ``ipt_bank_eco_1``). It stays out of the flow
-until it can keep its repair through routing.
+The post-route ECO stages route every signal wire again, since the router's incremental mode
+stopped with DRT-1231 on both levels. In the bank two rounds met timing (runs ``ipt_bank_eco_5``
+and ``ipt_bank_eco_6``). In the top the first two rounds' routing took back what their repair
+had reached, because the repair read the clock stage's edits on stale parasitics, and the third
+round, with no clock edit and flavour swaps on its routed result, left four setup endpoints
+(runs ``bled_ipt_eco_1`` to ``bled_ipt_eco_3``).
 
 Size estimate
 -------------

@@ -11,21 +11,22 @@ cell list at 1.0 GHz.
 **Status: the bank is signed off, the top is not.** The bank of record, rebuilt with its pins
 fixed and taken through two rounds of its post-route ECO, gives SIGNOFF PASS (run
 `ipt_bank_signoff_7`, commit 648cd44): setup +1.2 ps at SS, hold +9.1 ps at FF. The top of record
-is run 11 (commit aed1189, RTL of commit e50296d) after its post-route ECO (run `bled_ipt_eco_1`,
-commit c5557a8), which balanced the clock branches of the port registers, buffered long nets,
-repaired timing and routed every signal wire again. Its sign-off (`bled_ipt_signoff_4`) passes
-clocks (port registers within 50 ps of the mean at every corner, clock-pin slew within 60 ps at
-TT), routing, LVS, the grid, static drop, gatesim on both netlists, equivalence, bench, coverage,
-mutants and power. It fails setup at SS (-51.2 ps, 77 endpoints: the schedulers' oldest-entry picks,
-register rows, port key registers, the crossbar's issue keys and answer gate enables), hold on scan hops into lookup port 0's reorder entries (-15.0 ps at FF,
--6.0 ps at TT), slew on 12 pins (a pass-through repeater fed across a bank at 421 ps), and
-crossings, where func's new false path from the scan inputs left 32 crossings unlisted (listed
-since; `bled_ipt_cross_3` passes). The ECO's repair met its margins before the new routing took
-them back; a second round, as the bank needed, has not been run. Flat timing across both levels
-reads setup -51.2 ps at SS and hold -15.0 ps at FF. What is still short is listed in
-`signoff/pending`, and release 1.0 has not been made (see Release).
+is run 11 (commit aed1189, RTL of commit e50296d) after three rounds of its post-route ECO (runs
+`bled_ipt_eco_1` to `bled_ipt_eco_3`, commits c5557a8, 7c0d17a and df0fd39): clock balance of
+the port registers, long nets, setup and hold repair with every signal wire routed again, and in
+the last round flavour swaps on the routed result. Its sign-off (`bled_ipt_signoff_6`) passes 27
+checks, among them clocks (port registers within 27.8 ps of the mean, clock-pin slew 50.3 ps at
+TT), hold at every corner (+13.1 ps at FF), crossings, routing, DRC, LVS, the grid, static drop,
+gatesim, equivalence, bench, coverage, mutants, power and levels. It fails setup at SS by 17.2 ps
+on four inputs of the update port (`upd_cmd_data` into `u_update.port_key`, about 500 ps of
+repeaters from the south-edge pins after the port budget's 400 ps), slew on one pin (a
+pass-through repeater's input at 330 ps against 320), and its figure record, renewed since
+(`bled_ipt_record_6`). Both remaining fixes add or resize a cell and need another routing of
+every wire (about 80 minutes). Flat timing across both levels reads setup -20.3 ps at SS on the
+same four inputs and meets hold at every corner. What is still short is listed in `signoff/pending`, and
+release 1.0 has not been made (see Release).
 
-![Routed top of run 11 after its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
+![Routed top of run 11 after the third round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
 ## Targets and measured results
 
@@ -45,31 +46,31 @@ timing and power are estimates.
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,274 final with fill excluded | 648cd44, run `ipt_bank_signoff_7`; `make -C flow bank` (audit) |
-| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 43,451 placed after the post-route ECO of run 11 (about 6,580 hold buffers, 5,818 of them from run 11; fill, taps and the banks not counted) | c5557a8, run `bled_ipt_eco_1`, `make -C flow/bled_ipt audit` |
+| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 43,921 placed after three post-route ECO rounds of run 11 (about 6,920 hold buffers, 5,818 of them from run 11; fill, taps and the banks not counted) | df0fd39, runs `bled_ipt_eco_3` and `bled_ipt_signoff_6`, `make -C flow/bled_ipt audit` |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
-| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | c5557a8, `make -C flow/bled_ipt scan scan-broken` after run `bled_ipt_eco_1` |
+| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | df0fd39, `make -C flow/bled_ipt scan scan-broken` after run `bled_ipt_eco_3` |
 | Bank setup at 1.0 GHz, SS | WNS 0 | +1.2 ps (sign-off, after two rounds of the post-route ECO) | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
 | Bank hold, FF | WNS 0 | +9.1 ps (sign-off) | 648cd44, run `ipt_bank_signoff_7` |
 | Bank clock skew and mean insertion, SS / TT / FF | | 37.1 / 28.4 / 24.0 ps, 247 / 188 / 155 ps at the registers | 648cd44, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
 | Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
-| Top setup at 1.0 GHz, SS | WNS 0 | -51.2 ps, 77 endpoints (sign-off, banks by their views): the schedulers' oldest-entry picks, register rows, port key registers, issue keys and answer gate enables; run 11 read -74.6 ps, 363 endpoints | c5557a8, runs `bled_ipt_eco_1` and `bled_ipt_signoff_4` |
-| Top hold, FF and TT | WNS 0 | -15.0 ps at FF (4 endpoints) and -6.0 ps at TT (1), scan hops into SI pins of lookup port 0's reorder entries after the ECO's new routing (sign-off, func and shift) | c5557a8, run `bled_ipt_signoff_4` |
+| Top setup at 1.0 GHz, SS | WNS 0 | -17.2 ps, 4 endpoints (sign-off, banks by their views): `upd_cmd_data` into `u_update.port_key`; -51.2 ps and 77 endpoints after the first ECO round, -74.6 ps and 363 after run 11; TT +69.4 ps, FF +118.0 ps | df0fd39, runs `bled_ipt_eco_3` and `bled_ipt_signoff_6` |
+| Top hold, FF and TT | WNS 0 | +13.1 ps at FF, +19.5 ps at TT, +21.9 ps at SS (sign-off, func and shift) | df0fd39, run `bled_ipt_signoff_6` |
 | Top global-route overflow | 0 | 0 after 20 extra iterations | aed1189, run `bled_ipt_signoff_3` (run 11) |
-| Top detailed-route violations | 0 | 0 after iteration 7 of the ECO's new routing of every signal wire; sign-off routing and LVS pass | c5557a8, runs `bled_ipt_eco_1` and `bled_ipt_signoff_4` |
-| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 234.0 / 184.8 / 160.5 ps, 599 / 453 / 371 ps at the registers; port registers within 34.5 ps of the mean at SS after the ECO, register clock-pin slew 51.6 ps at TT, sign-off `clocks` passes; bank clock pins at 358 / 275 / 227 ps | c5557a8, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt`, run `bled_ipt_signoff_4` |
-| Cells outside the approved list | 0 per level | 0 (bank of record, 17,274 cells; top after the ECO, 43,451 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 648cd44, `make -C flow bank`; c5557a8, `make -C flow/bled_ipt audit` |
-| SLVT share | at most 28% per level | bank 5.5%, top 1.7% (final) | 648cd44, `make -C flow bank`; c5557a8, `make -C flow/bled_ipt audit` |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.79% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_4`), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 648cd44, run `ipt_bank_signoff_7`; c5557a8, run `bled_ipt_signoff_4` |
-| Power, workload at TT | | bank 38.1 mW on its own workload; top 203.2 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 648cd44, run `ipt_bank_signoff_7`; c5557a8, run `bled_ipt_signoff_4` |
-| Flat timing across the levels | WNS 0 | setup -51.2 / +61.8 / +108.6 ps at SS / TT / FF in func (82 endpoints at SS), hold +4.6 / -6.0 / -15.0 ps (scan hops); shift setup met | a82c152, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks; top SIGNOFF FAIL, 26 checks pass (clocks, routing, DRC, LVS, grid, ir, gatesim, equiv, rtl, bench, coverage, mutants, power, levels and goals among them), slack and crossings fail (crossings passing since with the scan-input entry, run `bled_ipt_cross_3`), electrical open | 648cd44, run `ipt_bank_signoff_7`; c5557a8, runs `bled_ipt_signoff_4` and `bled_ipt_cross_3` |
+| Top detailed-route violations | 0 | 0 after each ECO round's new routing of every signal wire; sign-off routing and LVS pass | df0fd39, runs `bled_ipt_eco_3` and `bled_ipt_signoff_6` |
+| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 275.7 / 221.4 / 192.8 ps, 599 / 453 / 370 ps at the registers (234.0 / 184.8 / 160.5 ps after the first ECO round: the second round's fan-out of lookup port 0's entry clocks made the latest registers later, see `runs/bled_ipt_eco_2.rst`); port registers within 27.8 / 24.2 / 23.4 ps of the mean, register clock-pin slew 50.3 ps at TT, sign-off `clocks` passes; bank clock pins at 358 / 276 / 228 ps | df0fd39, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt`, run `bled_ipt_signoff_6` |
+| Cells outside the approved list | 0 per level | 0 (bank of record, 17,274 cells; top after its third ECO round, 43,921 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 648cd44, `make -C flow bank`; df0fd39, `make -C flow/bled_ipt audit` |
+| SLVT share | at most 28% per level | bank 5.5%, top 2.0% (final, 858 cells) | 648cd44, `make -C flow bank`; df0fd39, `make -C flow/bled_ipt audit` |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.79% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_6`), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 648cd44, run `ipt_bank_signoff_7`; df0fd39, run `bled_ipt_signoff_6` |
+| Power, workload at TT | | bank 38.1 mW on its own workload; top 203.3 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 648cd44, run `ipt_bank_signoff_7`; df0fd39, run `bled_ipt_signoff_6` |
+| Flat timing across the levels | WNS 0 | setup -20.3 / +64.2 / +109.8 ps at SS / TT / FF in func (4 endpoints at SS, the update port's key inputs; bank boundary +5.1 ps), hold +21.7 / +19.5 / +7.5 ps; shift setup met | df0fd39, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks; top SIGNOFF FAIL, 27 checks pass (clocks, crossings, routing, DRC, LVS, grid, ir, gatesim, equiv, rtl, bench, coverage, mutants, power, levels and goals among them); slack fails on setup at SS (-17.2 ps, 4 endpoints), electrical on one slew pin at SS (330 ps), record on the moved slacks (renewed in `bled_ipt_record_6`) | 648cd44, run `ipt_bank_signoff_7`; df0fd39, run `bled_ipt_signoff_6` |
 
 The bank figures come from the committed flow (commit 648cd44), which keeps the RTL's registers
 through synthesis and ends with two rounds of the post-route ECO. The top was placed, its tree
 built and its global route made on the views of an earlier bank (commit 9d9da36) whose abstract is
-the same, because the rebuilt bank's pins are fixed from that abstract. Its post-route ECO read the
+the same, because the rebuilt bank's pins are fixed from that abstract. Its post-route ECO rounds read the
 views of the bank of record, and its sign-off and flat timing read the bank of record. The top's
 die grew with its band, from 25% to 21% utilization, so that global routing ends without overflow.
 
@@ -78,8 +79,9 @@ die grew with its band, from 25% to 21% utilization, so that global routing ends
 Release 1.0 has not been made. It is to be the layout of record signed off by `make signoff` from
 a clean clone with an empty build folder, and on this machine that build takes longer than a
 working session: the bank to its second ECO round takes about 3.5 hours at six threads, the top
-to the end of its ECO about 4.5 hours at eight, and both sign-offs with our own checks about 1.5
-hours, about 9.5 hours in all.
+to the end of its third ECO round about 7.5 hours at eight (each round routes every signal wire
+again, about 80 minutes), and both sign-offs with our own checks about 1.5 hours, about 12.5
+hours in all. The top is not signed off either (see Status).
 The hand-off package of the layout of record is built (`make handoff`, manifest in
 `runs/handoff_MANIFEST.txt`).
 
@@ -100,7 +102,7 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make bank-place`, `make bank` | Bank to placement, or to GDS, views and scan shift |
 | `make -C flow bank-eco bank-eco2` | Two rounds of post-route repair of the bank (runs `ipt_bank_eco_5` and `ipt_bank_eco_6`), whose result `make bank` takes as the bank of record |
 | `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
-| `make -C flow/bled_ipt eco` | Post-route ECO of the top (run `bled_ipt_eco_1`): clock balance at the port registers, long nets, setup and hold; `make top` takes its result |
+| `make -C flow/bled_ipt eco eco2 eco3` | Three rounds of post-route ECO of the top (runs `bled_ipt_eco_1` to `bled_ipt_eco_3`): clock balance at the port registers and long nets, then slow inner clock nets, then data paths alone with flavour swaps on the routed result; `make top` takes the third |
 | `make -C flow top-scan-isolation top-scan-isolation-broken` | Proof behind func's false path from the scan inputs, and its broken copy, which must fail |
 | `make handoff` | Hand-off package of the layout of record in `build/handoff`, with its view check and `MANIFEST` |
 | `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
