@@ -16,8 +16,8 @@ is run 11 (commit aed1189, RTL of commit e50296d) after three rounds of its post
 the port registers, long nets, setup and hold repair with every signal wire routed again, and in
 the last round flavour swaps on the routed result. Its sign-off (`bled_ipt_signoff_6`) passes 27
 checks, among them clocks (port registers within 27.8 ps of the mean, clock-pin slew 50.3 ps at
-TT), hold at every corner (+13.1 ps at FF), crossings, routing, DRC, LVS, the grid, static drop,
-gatesim, equivalence, bench, coverage, mutants, power and levels. It fails setup at SS by 17.2 ps
+TT), crossings, routing, DRC, LVS, the grid, static drop, gatesim, equivalence, bench, coverage,
+mutants, power and levels, and hold is met at every corner (+13.1 ps at FF). It fails setup at SS by 17.2 ps
 on four inputs of the update port (`upd_cmd_data` into `u_update.port_key`, about 500 ps of
 repeaters from the south-edge pins after the port budget's 400 ps), slew on one pin (a
 pass-through repeater's input at 330 ps against 320), and its figure record, renewed since
