@@ -24,7 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 .NOTPARALLEL:
 
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco eco2 eco3 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
+.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco eco2 eco3 eco4 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -123,7 +123,7 @@ eco2: eco
 		md5sum $(TOP_ECO2_INPUTS) >$(TOP_ECO2_STAMP); \
 	fi
 
-# Third round on the second round's result, as variant eco3, whose result is the top of record:
+# Third round on the second round's result, as variant eco3:
 # the data paths repaired again without the clock stage, whose edits the second round's repair
 # had read on stale parasitics (eco3.tcl runs eco2.tcl without its clock stage), then flavour
 # swaps on the routed result for setup and for the last slew misses, which keep every wire
@@ -150,14 +150,38 @@ eco3: eco2
 		md5sum $(TOP_ECO3_INPUTS) >$(TOP_ECO3_STAMP); \
 	fi
 
-# The variant whose result is the top of record, for the views and pictures made from it
-TOP_FINAL_VARIANT := eco3
+# Fourth round on the third round's result, as variant eco4, whose result is the top of record:
+# a clock delay ahead of the update port gate for the four update-port inputs that still missed
+# setup, a buffer in the middle of each feed still over the slew limit, and hold repair on the
+# paths that the delay shortened; only the nets whose pins changed or moved are routed again
+# (eco4.tcl).
+TOP_ECO4_RESULTS := $(TOP)/results/asap7/bled_ipt/eco4
+TOP_ECO4_INPUTS = $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef $(CURDIR)/eco4.tcl \
+	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
+	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
+TOP_ECO4_STAMP = $(TOP_ECO4_RESULTS)/inputs.md5
 
-final: eco3
-	cp $(TOP_ECO3_RESULTS)/6_final.odb $(TOP)/final.odb
-	cp $(TOP_ECO3_RESULTS)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_ECO3_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_ECO3_RESULTS)/6_final.spef $(TOP)/final.spef
+eco4: eco3
+	@if [ -f $(TOP_ECO4_STAMP) ] && [ -f $(TOP_ECO4_RESULTS)/6_final.odb ] && \
+		md5sum $(TOP_ECO4_INPUTS) | cmp -s - $(TOP_ECO4_STAMP); then \
+		echo "eco4: inputs unchanged since the last ECO, kept"; \
+	else \
+		rm -f $(TOP_ECO4_STAMP) && \
+		$(TOP_ORFS) FLOW_VARIANT=eco4 clean_finish && \
+		$(TOP_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(CURDIR)/eco4.tcl ECO_SOURCE=$(TOP_ECO3_RESULTS) \
+			RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ORFS) FLOW_VARIANT=eco4 do-6_report do-gds && \
+		md5sum $(TOP_ECO4_INPUTS) >$(TOP_ECO4_STAMP); \
+	fi
+
+# The variant whose result is the top of record, for the views and pictures made from it
+TOP_FINAL_VARIANT := eco4
+
+final: eco4
+	cp $(TOP_ECO4_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_ECO4_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_ECO4_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_ECO4_RESULTS)/6_final.spef $(TOP)/final.spef
 
 # Feed points of the drop analysis, from the floorplan's bumps
 bumps:
