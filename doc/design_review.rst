@@ -6,7 +6,8 @@ hand-off sheet and working concrete cases through it. Findings R1 to R10 came fr
 review and cases S1 to S5 from the second. Each case below held for the plan as it then stood.
 Case T1 came later from the placed timing of the top, cases T2 to T6 from the top's first
 routed layout and its sign-off, cases T7 to T10 from the sign-off of top run 11 and the bank's
-last open run, and case T11 from the first round of the top's post-route ECO. Their changes were checked by the testbench, the throughput model
+last open run, case T11 from the first round of the top's post-route ECO, and case T12 from the
+sign-off after its third round. Their changes were checked by the testbench, the throughput model
 and the runs named, and have not had a separate review by reviewers who had no part in them.
 The fixes are in the implementation plan and in *Bled-IPT interface*. The Status column names the
 run that decides each case until its result is recorded.
@@ -259,8 +260,9 @@ run that decides each case until its result is recorded.
        runs over 70 um get buffers along their path, moved off the banks to the nearest channel
        or band edge.
      - Sign-off ``electrical``.
-     - Open: 1 pin at SS after the third ECO round (from 55, then 12), the input of a
-       pass-through repeater at 330 ps (``bled_ipt_signoff_6``)
+     - Fixed: 1 pin at SS after the third ECO round (from 55, then 12), the input of a
+       pass-through repeater at 330 ps (``bled_ipt_signoff_6``); the fourth round put a BUFx8 in
+       the middle of its feed, and ``electrical`` passes in ``bled_ipt_signoff_8``
    * - T10
      - In the bank, ``clear_start`` came from the top through its port buffer and two OR3 gates
        into the engine's ready flop and missed setup by 11.4 ps at SS; the approved list has no
@@ -287,4 +289,20 @@ run that decides each case until its result is recorded.
        785.9 ps (register skew 276.4 ps); the entries' registers are spread along the band,
        which only a new placement changes. After the third round (``bled_ipt_eco_3``) hold
        passes at every corner and setup misses by 17.2 ps on four update-port inputs
-       (``bled_ipt_signoff_6``)
+       (``bled_ipt_signoff_6``); after the fourth (``bled_ipt_eco_4``, case T12) both pass in
+       ``bled_ipt_signoff_8``, with the register skew unchanged (275.8 ps at SS)
+   * - T12
+     - After the third ECO round four ``upd_cmd_data`` inputs missed setup at SS by up to
+       17.2 ps into ``u_update.port_key``: about 500 ps of repeaters from their pins on the
+       south edge to the update unit, after the port budget's 400 ps, with every cell of the
+       path on its fastest flavour. Their capture registers stood 9 to 21 ps before the
+       register mean at SS.
+     - medium
+     - A fourth ECO round clocks the update port's input registers later by one BUFx4 ahead of
+       ``u_update.u_port_gate``, within the 50 ps of the mean that the port budgets allow, and
+       repairs hold on the paths that this shortens (9 buffers); only the changed nets are
+       routed again.
+     - Sign-off ``clocks`` (port skew) on a scratch copy before the round, then ``slack``,
+       ``clocks`` and flat timing on its result.
+     - Fixed: setup passes in ``bled_ipt_signoff_8``; flat timing +0.5 ps at SS, port
+       registers within 28.1 ps of the mean (``runs/bled_ipt_eco_4.rst``)

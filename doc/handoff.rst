@@ -5,15 +5,17 @@ Bled-IPT is the NIC's remote-page translation table: a top level ``bled_ipt`` wi
 ``ipt_bank`` partitions on ASAP7, built for a 1.0 GHz core clock and a 100 MHz management clock.
 These notes are for the chip team that places the block.
 
-**The block is not signed off.** The bank of record passes its sign-off (SIGNOFF PASS, 28 checks,
+**Both levels are signed off.** The bank of record passes its sign-off (SIGNOFF PASS, 28 checks,
 run ``ipt_bank_signoff_7``). It is the bank placed again with its pins fixed and taken through two
 rounds of the post-route ECO (runs ``ipt_bank_eco_5`` and ``ipt_bank_eco_6``, commit 648cd44). The
-top of record is run 11 (commit aed1189) followed by three rounds of its post-route ECO (runs
-``bled_ipt_eco_1`` to ``bled_ipt_eco_3``, commits c5557a8, 7c0d17a and df0fd39). Each round
-repaired on the last one's extraction and routed every signal wire again to zero router
-violations, and the last ended with flavour swaps that keep every wire. Its sign-off (run
-``bled_ipt_signoff_6``) gives SIGNOFF FAIL with 27 checks passed: setup misses by 17.2 ps at SS on
-four inputs of the update port, and one pin is 10 ps over the slew limit at SS (see Open items).
+top of record is run 11 (commit aed1189) followed by four rounds of its post-route ECO (runs
+``bled_ipt_eco_1`` to ``bled_ipt_eco_4``, commits c5557a8, 7c0d17a, df0fd39 and aaccdea). The
+first three repaired on the last one's extraction and routed every signal wire again to zero
+router violations, and the third ended with flavour swaps that keep every wire. The fourth added
+a clock delay ahead of the update port's gate, a line buffer and 9 hold buffers, and routed only
+the 20 nets that they changed. Its sign-off (run ``bled_ipt_signoff_8``) gives SIGNOFF PASS, and
+flat timing across both levels is met in both modes at every corner, with +0.5 ps of setup at SS
+(see Open items for what is still short of the plan).
 Every figure below names the run it comes from. A top figure marked run 11 was measured before
 the ECO and has not been taken again on its result. The package of this layout was written by
 ``make handoff`` with its view check, and its manifest is kept as ``runs/handoff_MANIFEST.txt``.
@@ -192,16 +194,16 @@ Clocks
 
 ``clk`` enters at the south centre and ``mgmt_clk`` at the north centre. Both trees are built and
 propagated in the views. The table gives the insertion delay from the clock pin in ps on the top
-of record (run ``bled_ipt_eco_3``), measured by ``make -C flow clock-report LEVEL=bled_ipt``
+of record (run ``bled_ipt_eco_4``), measured by ``make -C flow clock-report LEVEL=bled_ipt``
 without the SDC's derates.
 
 =======================================  =======  =======  =======
 Insertion (ps)                           SS       TT       FF
 =======================================  =======  =======  =======
-``clk`` at top registers, mean           599.2    453.4    370.0
-``clk`` at top registers, min to max     509-784  378-600  304-497
-``clk`` register skew                    275.7    221.4    192.8
-``clk`` at the eight bank clock pins     358.4    275.9    227.7
+``clk`` at top registers, mean           601.1    455.2    371.5
+``clk`` at top registers, min to max     510-786  380-601  306-499
+``clk`` register skew                    275.8    221.5    192.9
+``clk`` at the eight bank clock pins     361.7    278.8    230.4
 ``mgmt_clk`` at registers, mean          239.8    169.6    131.7
 Worst slew at a ``clk`` register pin     57.9     50.3     47.0
 =======================================  =======  =======  =======
@@ -238,10 +240,14 @@ level of buffers. That did not bring their registers forward: the latest registe
 from 740.6 to 784 ps, and the register skew from 234.0 to 275.7 ps (``runs/bled_ipt_eco_2.rst``).
 The entries' registers are spread along the band, which only a new placement changes. The third
 round made no clock edit; its flavour swaps gave three leaf buffers of ``u_update``'s port
-registers a slower flavour.
+registers a slower flavour. The fourth put one BUFx4 ahead of ``u_update.u_port_gate``'s clock
+pin, which clocks the update port's input registers about 24 ps later at SS: the
+``upd_cmd_data`` inputs run about 500 ps of repeaters from the south edge to the update unit,
+and those registers had stood 9 to 21 ps before the register mean. This is useful skew within
+the port budgets' rule, and it takes hold margin from those inputs (9 hold buffers).
 
-Sign-off (run ``bled_ipt_signoff_6``) puts every one of the 1,622 port registers within 27.8 ps
-of the mean at SS, 24.2 ps at TT and 23.4 ps at FF, against 85.5 ps at SS in run 11 and the
+Sign-off (run ``bled_ipt_signoff_8``) puts every one of the 1,622 port registers within 28.1 ps
+of the mean at SS, 23.9 ps at TT and 21.6 ps at FF, against 85.5 ps at SS in run 11 and the
 limit of 50 ps, and the worst register clock pin at 50.3 ps at TT, against 85.3 ps in run 11 and
 the limit of 60 ps. Inner clock buffers are driven more slowly, up to 206.1 ps at SS at
 ``clk_leaf_split_377/A``. That is under the design's 320 ps limit, and the SDC sets no separate
@@ -328,13 +334,13 @@ Cells, scan and clock gating
 The audit (``scripts/audit_cells.tcl``), the scan report (``scripts/scan_report.tcl``) and the
 gating report (``scripts/gating_report.tcl``) ran on the final databases of the top after its
 first ECO round (run ``bled_ipt_eco_1``) and of the bank of record (run ``ipt_bank_eco_6``); the
-audit ran again after the third round (run ``bled_ipt_eco_3``). The ECO rounds add clock, repair
+audit ran again after the fourth round (run ``bled_ipt_eco_4``). The ECO rounds add clock, repair
 and hold cells to the top but no register, and leave the chains' order as it was.
 
 =======================================  ====================  ====================
 Figure                                   Top                   Bank
 =======================================  ====================  ====================
-Final cells                              43,921 without fill,  17,274 without fill
+Final cells                              43,932 without fill,  17,274 without fill
                                          taps and banks
 Cells outside the approved list          0                     0
 SLVT share (limit 28%)                   2.0%                  5.5%
@@ -354,7 +360,7 @@ The eight flops off the chains are the stages of the two reset synchronizers and
 handshake synchronizers, which stay plain flops by design (``test_mode`` bypasses the reset
 ones). Every chain's links were traced in the database and match the stitcher's order. Shift
 through all 41 chains of the final netlists passes, and a copy with one chain broken fails on
-that chain (``make -C flow/bled_ipt scan scan-broken``, after ``bled_ipt_eco_3``). The bank's four chains pass the
+that chain (``make -C flow/bled_ipt scan scan-broken``, after ``bled_ipt_eco_4``). The bank's four chains pass the
 same test on the bank of record.
 
 Full clock gating is asked for, and the plan sets no share below it. Of the top's 1,476 ungated
@@ -396,31 +402,30 @@ Each figure names the run it was measured in.
      - 11.98 um (``bled_ipt_grt_1``)
    * - Setup at 1.0 GHz, SS
      - WNS 0
-     - bank +1.2 ps (``ipt_bank_signoff_7``); top -17.2 ps, 4 endpoints
-       (``bled_ipt_signoff_6``); flat -20.3 ps, the same 4 endpoints (``runs/bled_ipt_flat_timing.txt``)
+     - bank +1.2 ps (``ipt_bank_signoff_7``); top +2.2 ps (``bled_ipt_signoff_8``); flat
+       +0.5 ps (``runs/bled_ipt_flat_timing.txt``)
    * - Hold, FF
      - WNS 0
-     - bank +9.1 ps; top +13.1 ps at FF, +19.5 ps at TT (``bled_ipt_signoff_6``); flat
-       +7.5 ps at FF
+     - bank +9.1 ps; top +8.5 ps at FF, +18.3 ps at TT (``bled_ipt_signoff_8``); flat
+       +6.0 ps at FF
    * - Port-register skew, SS
      - at most 50 ps
-     - bank 16.4 ps; top 27.8 ps (``bled_ipt_signoff_6``)
+     - bank 16.4 ps; top 28.1 ps (``bled_ipt_signoff_8``)
    * - Register clock-pin slew, TT
      - at most 60 ps
-     - bank 43.5 ps; top 50.3 ps (``bled_ipt_signoff_6``)
+     - bank 43.5 ps; top 50.3 ps (``bled_ipt_signoff_8``)
    * - Cells outside the list, SLVT share
      - 0, at most 28%
-     - 0 and 0; bank 5.5%, top 2.0% (``bled_ipt_eco_3``)
+     - 0 and 0; bank 5.5%, top 2.0% (``bled_ipt_eco_4``)
    * - Static drop
      - 0.5% bank, 2.5% top
-     - bank 0.23% and 0.22%; top 1.81% and 1.785% (``bled_ipt_signoff_6``)
+     - bank 0.23% and 0.22%; top 1.81% and 1.785% (``bled_ipt_signoff_8``)
    * - Detailed-route violations, top
      - 0
-     - 0, and routing, LVS and DRC pass (``bled_ipt_signoff_6``)
+     - 0, and routing, LVS and DRC pass (``bled_ipt_signoff_8``)
    * - Full sign-off
      - SIGNOFF PASS
-     - bank SIGNOFF PASS (``ipt_bank_signoff_7``); top SIGNOFF FAIL, 27 checks pass, slack
-       and electrical fail, and the figure record, renewed since (``bled_ipt_signoff_6``)
+     - bank SIGNOFF PASS (``ipt_bank_signoff_7``); top SIGNOFF PASS (``bled_ipt_signoff_8``)
 
 Known limits of the views
 -------------------------
@@ -433,12 +438,13 @@ Known limits of the views
   scan ports will see setup misses on them that do not exist in function.
 * A Liberty view leaves out every path inside its level. In run 11, flat timing across both
   levels (``make -C flow flat-timing``) read setup 16 ps worse at SS than the top's sign-off on
-  the bank's views (-90.5 against -74.6 ps). On the third ECO round's result flat timing reads
-  3.1 ps worse than sign-off at the same endpoint (-20.3 against -17.2 ps).
+  the bank's views (-90.5 against -74.6 ps). On the third ECO round's result flat timing read
+  3.1 ps worse than sign-off at the same endpoint (-20.3 against -17.2 ps), and on the fourth's
+  1.7 ps worse (+0.5 against +2.2 ps).
 * The slow view of run 9's top gave ``clk`` a maximum clock-tree path of 335 ps, below its
   minimum of 541 ps. The views of the layout of record (``make handoff`` after
-  ``bled_ipt_eco_3``) are in order at every corner: 486 to 776 ps at SS, 363 to 594 ps at TT and
-  293 to 493 ps at FF.
+  ``bled_ipt_eco_4``) are in order at every corner: 488 to 778 ps at SS, 364 to 596 ps at TT and
+  295 to 495 ps at FF.
 * ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain input pins. The view check matches
   supplies by name only.
 
@@ -453,18 +459,19 @@ These misses of the top of record and its bank matter most for the chip:
 
    * - Item
      - State
-   * - Top setup
-     - Setup misses by 17.2 ps at SS on 4 endpoints (TNS -42.7 ps): ``upd_cmd_data`` bits 30, 19,
-       8 and 4 into ``u_update.port_key``, which cross about 500 ps of repeaters from the pins on
-       the south edge to the update unit after the port budget's 400 ps. The leaf buffers that
-       clock those registers are on their slowest flavour and the repeaters on their fastest; a
-       clock delay ahead of the update port's gate would close it, and needs one more routing.
-       Flat timing reads -20.3 ps on the same four endpoints. Run 11 missed setup by 74.6 ps on 363 endpoints, the first ECO round by 51.2 ps
-       on 77. Hold passes at every corner.
+   * - Top setup margin
+     - +2.2 ps at SS in sign-off and +0.5 ps in flat timing, on ``upd_cmd_data`` into
+       ``u_update.port_key``: these inputs cross about 500 ps of repeaters from the pins on the
+       south edge to the update unit after the port budget's 400 ps, and their registers are
+       clocked about 24 ps late at SS to take it. An input budget under 400 ps on
+       ``upd_cmd_data`` at the chip would fail them. Hold passes at every corner.
    * - Top signal slew
-     - 1 pin over 0.32 ns at SS, ``pass_repeater_13204/A`` at 330 ps, the input of a
-       pass-through repeater whose driver is on its fastest flavour; none at TT and FF. The
-       first ECO round left 12 at SS, run 11 55, worst ``scan_out[32]`` at 0.94 ns.
+     - No pin over 0.32 ns; the worst is ``upd_sts_data[7]`` at 316.8 ps at SS
+       (``bled_ipt_signoff_8``).
+   * - Top register skew and hold buffers
+     - Register skew is 275.8 ps at SS: lookup port 0's reorder-entry registers are spread along
+       the band and come up to 185 ps after the mean; only a new placement changes that. About
+       6,930 hold buffers, against the plan's 1,500, most on the pass-through stage 1 inputs.
    * - Bank setup margin
      - +1.2 ps at SS on a command key input, a path that each new routing has moved by tens of
        picoseconds.

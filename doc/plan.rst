@@ -531,6 +531,15 @@ and fast; both rounds' new routing took back what the repair had reached (runs
 only the data paths, on an extraction that holds every net as routed, and ends with flavour swaps
 on the routed result, which keep every wire (``flow/bled_ipt/eco_swap.tcl``).
 
+The fourth round (``flow/bled_ipt/eco4.tcl``) gives the update port's input registers useful
+skew: ``upd_cmd_data`` runs about 500 ps of repeaters from the south-edge pins to the update
+unit, after the port budget's 400 ps, and the four slowest bits missed setup by up to 17.2 ps at
+SS. One BUFx4 ahead of ``u_update.u_port_gate``'s clock pin clocks those registers about 24 ps
+later at SS; they stood 9 to 21 ps before the register mean and stay within the 50 ps that the
+port budgets allow (sign-off reads every port register within 28.1 / 23.9 / 21.6 ps of the mean
+at SS / TT / FF in run ``bled_ipt_signoff_8``). The hold that this takes from the paths into those
+registers is repaired by 9 buffers.
+
 Both domains use synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Each
 reset pin goes to a two-flop synchronizer with asynchronous assertion (``ipt_reset_sync``), then
 through two plain flops whose output is the domain's synchronous reset. Assertion therefore
@@ -682,21 +691,26 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
      - +1.2 ps in sign-off after two rounds of the post-route ECO (run ``ipt_bank_signoff_7``)
      - +9.1 ps at FF in sign-off (run ``ipt_bank_signoff_7``)
    * - Top
-     - -17.2 ps in sign-off after three rounds of the post-route ECO, 4 endpoints, the update
-       port's key inputs (run ``bled_ipt_signoff_6``); -74.6 ps and 363 endpoints after routing
-       (run ``bled_ipt_signoff_3``, top run 11)
-     - +13.1 ps at FF in sign-off (run ``bled_ipt_signoff_6``)
+     - +2.2 ps in sign-off after four rounds of the post-route ECO, on the update port's key
+       inputs (run ``bled_ipt_signoff_8``); -17.2 ps and 4 endpoints after three rounds (run
+       ``bled_ipt_signoff_6``), -74.6 ps and 363 endpoints after routing (run
+       ``bled_ipt_signoff_3``, top run 11)
+     - +8.5 ps at FF in sign-off (run ``bled_ipt_signoff_8``)
    * - Flat, across both levels
-     - -20.3 ps at SS on the same 4 endpoints, TT and FF met (``runs/bled_ipt_flat_timing.txt``,
-       after ``bled_ipt_eco_3``)
-     - +7.5 ps at FF, on a path into a bank
+     - +0.5 ps at SS, TT and FF met (``runs/bled_ipt_flat_timing.txt``, after ``bled_ipt_eco_4``);
+       -20.3 ps after ``bled_ipt_eco_3``
+     - +6.0 ps at FF, on a path into a bank
 
 The post-route ECO stages route every signal wire again, since the router's incremental mode
 stopped with DRT-1231 on both levels. In the bank two rounds met timing (runs ``ipt_bank_eco_5``
 and ``ipt_bank_eco_6``). In the top the first two rounds' routing took back what their repair
 had reached, because the repair read the clock stage's edits on stale parasitics, and the third
 round, with no clock edit and flavour swaps on its routed result, left four setup endpoints
-(runs ``bled_ipt_eco_1`` to ``bled_ipt_eco_3``).
+(runs ``bled_ipt_eco_1`` to ``bled_ipt_eco_3``). The fourth round added 11 cells (a clock delay,
+a line buffer and 9 hold buffers) and routed only the 20 nets whose pins changed or moved; the
+router's incremental mode finished without DRT-1231, in 42 minutes at 8 threads, and the round
+met setup, hold and slew (run ``bled_ipt_eco_4``). The flat-timing margin at SS is thin
+(+0.5 ps on the update port's key inputs).
 
 Size estimate
 -------------

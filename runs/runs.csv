@@ -50,3 +50,6 @@ bled_ipt_signoff_4,c5557a8,signoff,-51.2,-1044,-15.0,0,0,7364
 bled_ipt_eco_2,7c0d17a,final,-36.7,-430.9,-21.1,0,0,
 bled_ipt_eco_3,df0fd39,final,-16.5,,13.1,0,0,
 bled_ipt_signoff_6,df0fd39,signoff,-17.2,-42.7,13.1,0,0,7415
+bled_ipt_eco_4,aaccdea,final,5.3,0.0,8.5,0,0,
+bled_ipt_signoff_7,aaccdea,signoff,2.2,0.0,8.5,0,0,7416
+bled_ipt_signoff_8,aaccdea,signoff,2.2,0.0,8.5,0,0,7416

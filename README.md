@@ -8,25 +8,23 @@ up to 32 moves, and a register port on its own clock controls the table. A 576-b
 bus crosses the block in two flop stages. The block is built on ASAP7 with the yield-approved
 cell list at 1.0 GHz.
 
-**Status: the bank is signed off, the top is not.** The bank of record, rebuilt with its pins
-fixed and taken through two rounds of its post-route ECO, gives SIGNOFF PASS (run
-`ipt_bank_signoff_7`, commit 648cd44): setup +1.2 ps at SS, hold +9.1 ps at FF. The top of record
-is run 11 (commit aed1189, RTL of commit e50296d) after three rounds of its post-route ECO (runs
-`bled_ipt_eco_1` to `bled_ipt_eco_3`, commits c5557a8, 7c0d17a and df0fd39): clock balance of
-the port registers, long nets, setup and hold repair with every signal wire routed again, and in
-the last round flavour swaps on the routed result. Its sign-off (`bled_ipt_signoff_6`) passes 27
-checks, among them clocks (port registers within 27.8 ps of the mean, clock-pin slew 50.3 ps at
-TT), crossings, routing, DRC, LVS, the grid, static drop, gatesim, equivalence, bench, coverage,
-mutants, power and levels, and hold is met at every corner (+13.1 ps at FF). It fails setup at SS by 17.2 ps
-on four inputs of the update port (`upd_cmd_data` into `u_update.port_key`, about 500 ps of
-repeaters from the south-edge pins after the port budget's 400 ps), slew on one pin (a
-pass-through repeater's input at 330 ps against 320), and its figure record, renewed since
-(`bled_ipt_record_6`). Both remaining fixes add or resize a cell and need another routing of
-every wire (about 80 minutes). Flat timing across both levels reads setup -20.3 ps at SS on the
-same four inputs and meets hold at every corner. What is still short is listed in `signoff/pending`, and
-release 1.0 has not been made (see Release).
+**Status: both levels are signed off.** The bank of record, rebuilt with its pins fixed and taken
+through two rounds of its post-route ECO, gives SIGNOFF PASS (run `ipt_bank_signoff_7`, commit
+648cd44): setup +1.2 ps at SS, hold +9.1 ps at FF. The top of record is run 11 (commit aed1189,
+RTL of commit e50296d) after four rounds of its post-route ECO (runs `bled_ipt_eco_1` to
+`bled_ipt_eco_4`, commits c5557a8, 7c0d17a, df0fd39 and aaccdea): clock balance of the port
+registers, long nets, setup and hold repair with every signal wire routed again, flavour swaps
+on the routed result, and last a clock delay ahead of the update port's gate (useful skew for
+the `upd_cmd_data` inputs, which cross about 500 ps of repeaters from the south edge), a line
+buffer and 9 hold buffers, with only the 20 changed nets routed again. Its sign-off
+(`bled_ipt_signoff_8`) gives SIGNOFF PASS: setup +2.2 ps at SS, hold +8.5 ps at FF, port
+registers within 28.1 ps of the mean, no pin over the slew limit. Flat timing across both levels
+is met in both modes at every corner (setup +0.5 ps at SS, hold +6.0 ps at FF). The margins are
+thin, and what is still short of the plan is listed in `signoff/pending`: about 6,930 hold buffers
+against 1,500, register skew of 275.8 ps at SS, registers with an enable but no clock gate, and
+the bank's ECO stage routing every wire again. Release 1.0 has not been made (see Release).
 
-![Routed top of run 11 after the third round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
+![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
 ## Targets and measured results
 
@@ -46,26 +44,26 @@ timing and power are estimates.
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,274 final with fill excluded | 648cd44, run `ipt_bank_signoff_7`; `make -C flow bank` (audit) |
-| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 43,921 placed after three post-route ECO rounds of run 11 (about 6,920 hold buffers, 5,818 of them from run 11; fill, taps and the banks not counted) | df0fd39, runs `bled_ipt_eco_3` and `bled_ipt_signoff_6`, `make -C flow/bled_ipt audit` |
+| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 43,932 placed after four post-route ECO rounds of run 11 (about 6,930 hold buffers, 5,818 of them from run 11; fill, taps and the banks not counted) | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8`, `make -C flow/bled_ipt audit` |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
-| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | df0fd39, `make -C flow/bled_ipt scan scan-broken` after run `bled_ipt_eco_3` |
+| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | aaccdea, `make -C flow/bled_ipt scan scan-broken` after run `bled_ipt_eco_4` |
 | Bank setup at 1.0 GHz, SS | WNS 0 | +1.2 ps (sign-off, after two rounds of the post-route ECO) | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
 | Bank hold, FF | WNS 0 | +9.1 ps (sign-off) | 648cd44, run `ipt_bank_signoff_7` |
 | Bank clock skew and mean insertion, SS / TT / FF | | 37.1 / 28.4 / 24.0 ps, 247 / 188 / 155 ps at the registers | 648cd44, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
 | Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
-| Top setup at 1.0 GHz, SS | WNS 0 | -17.2 ps, 4 endpoints (sign-off, banks by their views): `upd_cmd_data` into `u_update.port_key`; -51.2 ps and 77 endpoints after the first ECO round, -74.6 ps and 363 after run 11; TT +69.4 ps, FF +118.0 ps | df0fd39, runs `bled_ipt_eco_3` and `bled_ipt_signoff_6` |
-| Top hold, FF and TT | WNS 0 | +13.1 ps at FF, +19.5 ps at TT, +21.9 ps at SS (sign-off, func and shift) | df0fd39, run `bled_ipt_signoff_6` |
+| Top setup at 1.0 GHz, SS | WNS 0 | +2.2 ps (sign-off, banks by their views), on `upd_cmd_data` into `u_update.port_key`; -17.2 ps and 4 endpoints after the third ECO round, -51.2 ps and 77 after the first, -74.6 ps and 363 after run 11; TT +86.2 ps, FF +131.1 ps | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8` |
+| Top hold, FF and TT | WNS 0 | +8.5 ps at FF, +18.3 ps at TT, +21.9 ps at SS (sign-off, func and shift) | aaccdea, run `bled_ipt_signoff_8` |
 | Top global-route overflow | 0 | 0 after 20 extra iterations | aed1189, run `bled_ipt_signoff_3` (run 11) |
-| Top detailed-route violations | 0 | 0 after each ECO round's new routing of every signal wire; sign-off routing and LVS pass | df0fd39, runs `bled_ipt_eco_3` and `bled_ipt_signoff_6` |
-| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 275.7 / 221.4 / 192.8 ps, 599 / 453 / 370 ps at the registers (234.0 / 184.8 / 160.5 ps after the first ECO round: the second round's fan-out of lookup port 0's entry clocks made the latest registers later, see `runs/bled_ipt_eco_2.rst`); port registers within 27.8 / 24.2 / 23.4 ps of the mean, register clock-pin slew 50.3 ps at TT, sign-off `clocks` passes; bank clock pins at 358 / 276 / 228 ps | df0fd39, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt`, run `bled_ipt_signoff_6` |
-| Cells outside the approved list | 0 per level | 0 (bank of record, 17,274 cells; top after its third ECO round, 43,921 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 648cd44, `make -C flow bank`; df0fd39, `make -C flow/bled_ipt audit` |
-| SLVT share | at most 28% per level | bank 5.5%, top 2.0% (final, 858 cells) | 648cd44, `make -C flow bank`; df0fd39, `make -C flow/bled_ipt audit` |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.79% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_6`), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 648cd44, run `ipt_bank_signoff_7`; df0fd39, run `bled_ipt_signoff_6` |
-| Power, workload at TT | | bank 38.1 mW on its own workload; top 203.3 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 648cd44, run `ipt_bank_signoff_7`; df0fd39, run `bled_ipt_signoff_6` |
-| Flat timing across the levels | WNS 0 | setup -20.3 / +64.2 / +109.8 ps at SS / TT / FF in func (4 endpoints at SS, the update port's key inputs; bank boundary +5.1 ps), hold +21.7 / +19.5 / +7.5 ps; shift setup met | df0fd39, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks; top SIGNOFF FAIL, 27 checks pass (clocks, crossings, routing, DRC, LVS, grid, ir, gatesim, equiv, rtl, bench, coverage, mutants, power, levels and goals among them); slack fails on setup at SS (-17.2 ps, 4 endpoints), electrical on one slew pin at SS (330 ps), record on the moved slacks (renewed in `bled_ipt_record_6`) | 648cd44, run `ipt_bank_signoff_7`; df0fd39, run `bled_ipt_signoff_6` |
+| Top detailed-route violations | 0 | 0 after each ECO round's routing (every signal wire in rounds 1 to 3, the 20 changed nets in round 4); sign-off routing and LVS pass | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8` |
+| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 275.8 / 221.5 / 192.9 ps, 601 / 455 / 372 ps at the registers (234.0 / 184.8 / 160.5 ps after the first ECO round: the second round's fan-out of lookup port 0's entry clocks made the latest registers later, see `runs/bled_ipt_eco_2.rst`); port registers within 28.1 / 23.9 / 21.6 ps of the mean, register clock-pin slew 50.3 ps at TT, sign-off `clocks` passes; bank clock pins at 362 / 279 / 230 ps | aaccdea, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt`, run `bled_ipt_signoff_8` |
+| Cells outside the approved list | 0 per level | 0 (bank of record, 17,274 cells; top after its fourth ECO round, 43,932 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 648cd44, `make -C flow bank`; aaccdea, `make -C flow/bled_ipt audit` |
+| SLVT share | at most 28% per level | bank 5.5%, top 2.0% (final, 858 cells) | 648cd44, `make -C flow bank`; aaccdea, `make -C flow/bled_ipt audit` |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.79% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_8`), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
+| Power, workload at TT | | bank 38.1 mW on its own workload; top 203.4 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
+| Flat timing across the levels | WNS 0 | setup +0.5 / +78.6 / +120.8 ps at SS / TT / FF in func (bank boundary +3.3 ps), hold +21.9 / +18.3 / +6.0 ps; shift met; met in both modes at every corner (-20.3 ps at SS after the third ECO round) | aaccdea, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks (`bled_ipt_signoff_7`, on the same layout, failed slack and electrical only for their pending rows, removed since) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
 
 The bank figures come from the committed flow (commit 648cd44), which keeps the RTL's registers
 through synthesis and ends with two rounds of the post-route ECO. The top was placed, its tree
@@ -79,9 +77,11 @@ die grew with its band, from 25% to 21% utilization, so that global routing ends
 Release 1.0 has not been made. It is to be the layout of record signed off by `make signoff` from
 a clean clone with an empty build folder, and on this machine that build takes longer than a
 working session: the bank to its second ECO round takes about 3.5 hours at six threads, the top
-to the end of its third ECO round about 7.5 hours at eight (each round routes every signal wire
-again, about 80 minutes), and both sign-offs with our own checks about 1.5 hours, about 12.5
-hours in all. The top is not signed off either (see Status).
+to the end of its fourth ECO round about 8.3 hours at eight (each of the first three rounds
+routes every signal wire again, about 80 minutes; the fourth routes only the nets that it
+changes, 45 minutes), and both sign-offs with our own checks about 1.5 hours, about 13.3 hours
+in all. Both levels of the layout of record are signed off (see Status), but not yet from a
+clean clone.
 The hand-off package of the layout of record is built (`make handoff`, manifest in
 `runs/handoff_MANIFEST.txt`).
 
@@ -102,7 +102,7 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make bank-place`, `make bank` | Bank to placement, or to GDS, views and scan shift |
 | `make -C flow bank-eco bank-eco2` | Two rounds of post-route repair of the bank (runs `ipt_bank_eco_5` and `ipt_bank_eco_6`), whose result `make bank` takes as the bank of record |
 | `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
-| `make -C flow/bled_ipt eco eco2 eco3` | Three rounds of post-route ECO of the top (runs `bled_ipt_eco_1` to `bled_ipt_eco_3`): clock balance at the port registers and long nets, then slow inner clock nets, then data paths alone with flavour swaps on the routed result; `make top` takes the third |
+| `make -C flow/bled_ipt eco eco2 eco3 eco4` | Four rounds of post-route ECO of the top (runs `bled_ipt_eco_1` to `bled_ipt_eco_4`): clock balance at the port registers and long nets, then slow inner clock nets, then data paths alone with flavour swaps on the routed result, then a clock delay for the update port's inputs, a line buffer and hold buffers routed incrementally; `make top` takes the fourth |
 | `make -C flow top-scan-isolation top-scan-isolation-broken` | Proof behind func's false path from the scan inputs, and its broken copy, which must fail |
 | `make handoff` | Hand-off package of the layout of record in `build/handoff`, with its view check and `MANIFEST` |
 | `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
