@@ -21,8 +21,13 @@ buffer and 9 hold buffers, with only the 20 changed nets routed again. Its sign-
 registers within 28.1 ps of the mean, no pin over the slew limit. Flat timing across both levels
 is met in both modes at every corner (setup +0.5 ps at SS, hold +6.0 ps at FF). The margins are
 thin, and what is still short of the plan is listed in `signoff/pending`: about 6,930 hold buffers
-against 1,500, register skew of 275.8 ps at SS, registers with an enable but no clock gate, and
-the bank's ECO stage routing every wire again. Release 1.0 has not been made (see Release).
+against 1,500 (three tree builds gave 5,760, 5,711 and 5,818 before the ECO rounds, runs
+`bled_ipt_cts_2`, `bled_ipt_cts_3` and run 11; the pass-through stage 1 registers are clocked up to
+30 ps after the mean that the port budgets count from, and only a new tree and placement of the
+top moves them), register skew of 275.8 ps at SS (lookup port 0's entry registers are spread along
+the band), registers with an enable but no clock gate, and the bank's ECO stage routing every wire
+again (the top's fourth round routed incrementally, the bank's rounds stopped with DRT-1231).
+Release 1.0 has not been made (see Release).
 
 ![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
