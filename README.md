@@ -8,7 +8,10 @@ up to 32 moves, and a register port on its own clock controls the table. A 576-b
 bus crosses the block in two flop stages. The block is built on ASAP7 with the yield-approved
 cell list at 1.0 GHz.
 
-**Status: both levels are signed off.** The bank of record, rebuilt with its pins fixed and taken
+**Status: the layout of record passes sign-off at both levels, but the design is not yet signed
+off from a clean build.** No `make signoff` from a clean checkout has made this layout: the top
+of record was placed on the views of an earlier bank and closed by four ECO rounds, each a
+reaction to the last one's result. The bank of record, rebuilt with its pins fixed and taken
 through two rounds of its post-route ECO, gives SIGNOFF PASS (run `ipt_bank_signoff_7`, commit
 648cd44): setup +1.2 ps at SS, hold +9.1 ps at FF. The top of record is run 11 (commit aed1189,
 RTL of commit e50296d) after four rounds of its post-route ECO (runs `bled_ipt_eco_1` to
