@@ -27,7 +27,7 @@ BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
-.PHONY: bank-scan-isolation bank-scan-isolation-broken cells bank bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-flow-final bank-final bank-eco bank-eco2 \
+.PHONY: bank-scan-isolation bank-scan-isolation-broken cells bank bank-early-views bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-flow-final bank-final bank-eco \
 	bank-views bank-reports bank-scan bank-scan-broken bank-audit bank-check bank-ci \
 	clean-bank clean-bank-floorplan clean-bank-place clean-bank-cts clean-bank-route clean-bank-final
 
@@ -68,10 +68,10 @@ bank-flow-final: bank-route
 	$(BANK_ORFS) finish
 
 # Post-route repair of the last setup, hold and slew misses, as variant eco of the finished bank,
-# whose result is the bank of record. Only the changed nets get new global routes, and every
-# signal wire is routed again along them (run ipt_bank_eco_2). Flavour swaps on the routed
-# result then take back what the new routing cost, without moving a wire (run ipt_bank_eco_3).
-# The stage is skipped when the finished bank and the scripts are the ones that it last ran on.
+# whose result is the bank of record. One round: the repairs, then routing of only the nets
+# that they changed (eco.tcl), then flavour swaps on the routed result that keep every wire
+# (eco_swap.tcl, run ipt_bank_eco_3). The stage is skipped when the finished bank and the
+# scripts are the ones that it last ran on.
 BANK_ECO_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(CURDIR)/ipt_bank/eco.tcl \
 	$(CURDIR)/ipt_bank/eco_swap.tcl $(CURDIR)/ipt_bank/pins.txt
 BANK_ECO_STAMP = $(BANK_ECO_RESULTS)/inputs.md5
@@ -89,52 +89,43 @@ bank-eco: bank-flow-final
 		md5sum $(BANK_ECO_INPUTS) >$(BANK_ECO_STAMP); \
 	fi
 
-# Second round of the same ECO on the first round's result. The new routing of a round moves
-# the long command nets by up to 35 ps, and the bank rebuilt with its pins fixed kept two command
-# payload paths at -7.8 ps at SS after the first round, with hold at 8 ps on the same gated
-# branch, so that no clock flavour swap could take the rest. Its result is the bank of record.
-BANK_ECO2_RESULTS := $(BANK)/results/asap7/ipt_bank/eco2
-BANK_ECO2_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco2
-BANK_ECO2_INPUTS = $(BANK_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_final.spef $(CURDIR)/ipt_bank/eco.tcl \
-	$(CURDIR)/ipt_bank/eco_swap.tcl $(CURDIR)/ipt_bank/pins.txt
-BANK_ECO2_STAMP = $(BANK_ECO2_RESULTS)/inputs.md5
-
-bank-eco2: bank-eco
-	@if [ -f $(BANK_ECO2_STAMP) ] && [ -f $(BANK_ECO2_RESULTS)/6_final.odb ] && \
-		md5sum $(BANK_ECO2_INPUTS) | cmp -s - $(BANK_ECO2_STAMP); then \
-		echo "bank-eco2: inputs unchanged since the last ECO, kept"; \
-	else \
-		rm -f $(BANK_ECO2_STAMP) && \
-		$(BANK_ECO2_ORFS) clean_finish && \
-		$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco.tcl ECO_SOURCE=$(BANK_ECO_RESULTS) RUN_LOG_NAME_STEM=6_eco && \
-		$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
-		$(BANK_ECO2_ORFS) do-6_report do-gds && \
-		md5sum $(BANK_ECO2_INPUTS) >$(BANK_ECO2_STAMP); \
-	fi
-
-bank-final: bank-eco2
-	cp $(BANK_ECO2_RESULTS)/6_final.odb $(BANK)/final.odb
-	cp $(BANK_ECO2_RESULTS)/6_final.gds $(BANK)/final.gds
-	cp $(BANK_ECO2_RESULTS)/6_final.v $(BANK)/final.v
-	cp $(BANK_ECO2_RESULTS)/6_final.spef $(BANK)/final.spef
+bank-final: bank-eco
+	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK)/final.odb
+	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK)/final.gds
+	cp $(BANK_ECO_RESULTS)/6_final.v $(BANK)/final.v
+	cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK)/final.spef
 	cp $(BANK_RESULTS)/scan_chains.txt $(BANK)/scan_chains.txt
 
 # Slack and clock figures of the routed bank, one corner a session
 bank-reports: bank-final
-	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=slow \
-		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO2_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_slow
-	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=fast \
-		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO2_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_fast
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=slow \
+		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_slow
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/corner_report.tcl CORNERS=fast \
+		REPORT_DESIGN=6_final.odb REPORT_SPEF=$(BANK_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_report_fast
 
 # Hand-off views, one corner a session
-bank-views: bank-final
+# The top places itself on these, so the finished bank's abstract must be the same file.
+bank-views: bank-final bank-early-views
 	mkdir -p $(BANK)/views
-	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=slow SIGNOFF_MODE=views \
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=slow SIGNOFF_MODE=views \
 		VIEWS_DIR=$(BANK)/views RUN_LOG_NAME_STEM=7_views_slow
-	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=fast SIGNOFF_MODE=views \
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=fast SIGNOFF_MODE=views \
 		VIEWS_DIR=$(BANK)/views RUN_LOG_NAME_STEM=7_views_fast
-	$(BANK_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=typical SIGNOFF_MODE=views \
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=typical SIGNOFF_MODE=views \
 		VIEWS_DIR=$(BANK)/views RUN_LOG_NAME_STEM=7_views_typical
+	@cmp $(BANK)/views/ipt_bank.lef $(BANK_EARLY_VIEWS)/ipt_bank.lef || \
+		{ echo "bank-views: the finished bank's abstract differs from the one the top was placed on"; exit 1; }
+
+# Early views from the bank's clock tree on placement estimates, one corner a session, for the
+# top's synthesis and placement while the bank is routed. The abstract is already the finished
+# bank's: the pins come from pins.txt and every routing layer is blocked whole.
+BANK_EARLY_VIEWS := $(BANK)/views_early
+
+bank-early-views: bank-cts
+	mkdir -p $(BANK_EARLY_VIEWS)
+	$(foreach corner,slow fast typical,$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=$(corner) \
+		SIGNOFF_MODE=views VIEWS_DIR=$(BANK_EARLY_VIEWS) VIEWS_DESIGN=4_cts.odb VIEWS_ESTIMATE=1 \
+		RUN_LOG_NAME_STEM=4_views_$(corner) &&) true
 
 # Scan shift through every chain of the final netlist, and once through a broken chain
 bank-scan:
@@ -186,8 +177,7 @@ clean-bank-route:
 clean-bank-final:
 	$(BANK_ORFS) clean_finish
 	$(BANK_ECO_ORFS) clean_finish
-	$(BANK_ECO2_ORFS) clean_finish
-	rm -f $(BANK_ECO_STAMP) $(BANK_ECO2_STAMP)
+	rm -f $(BANK_ECO_STAMP)
 
 # Top level
 top-%:

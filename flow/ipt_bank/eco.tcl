@@ -1,8 +1,7 @@
-# Post-route repair of the finished bank
+# Post-route repair of the finished bank, routed incrementally
 # Run through ORFS 'run' with FLOW_VARIANT=eco and ECO_SOURCE at the results folder of the
-# finished bank. It repairs on the routed parasitics, routes the bank again along the global
-# routes of the finished bank, and writes 6_1_fill.odb and its SDCs here. 'do-6_report do-gds'
-# of the same variant then extract, report and stream the result as the flow does.
+# finished bank. 'do-6_report do-gds' of the same variant then extract, report and stream the
+# result. ECO_DRY=1 stops after the repairs, with the estimated slacks.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -61,7 +60,8 @@ proc connections {block} {
   foreach net [$block getNets] {
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
     }
     foreach bterm [$net getBTerms] {
       lappend names [$bterm getName]
@@ -152,6 +152,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   }
 }
 set split_count 0
+set split_nets {}
 dict for {name net} $slow_leaves {
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0 } {
@@ -205,19 +206,40 @@ dict for {name net} $slow_leaves {
   }
   $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
   $clone setPlacementStatus PLACED
+  lappend split_nets $name [$clone_net getName]
   puts "ECO: clock net $name split, [llength $far] of [llength $loads] loads to [$clone getName]"
 }
 puts "ECO: $split_count clock leaves split"
-estimate_parasitics -placement
 
 # Repairs
-# New routing moves a repaired path by up to about 20 ps and a slew by up to 4% (run
-# ipt_bank_eco_1), so setup and slew are repaired with that much margin. Hold runs after setup
-# and keeps its margin at FF. It may not take back the setup margin.
+# The repairs time the nets they leave alone on the finished bank's extraction and the nets
+# they change on placement estimates. The SPEF is read again after the estimate and wins for
+# every net that it names, except the split clock leaves, whose SPEF no longer fits them. The
+# earlier rounds repaired on a placement estimate of the whole bank, which read -6 ps where the
+# routed result read -53 ps (run ipt_bank_eco_5).
+estimate_parasitics -placement
+read_parasitics $spef
+foreach name $split_nets {
+  est::estimate_parasitic_net [get_nets $name]
+}
+timing_summary estimate
+
+# Only the changed nets are routed again, so the margins cover the step from estimate to wire
+# on those nets alone. Hold keeps 6 ps at FF and may not take the setup margin back.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 20 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 15 -setup_margin 20 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+timing_summary setup
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
 timing_summary repaired
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+if { [info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1" } {
+  puts "ECO: dry run, stopped before placement and routing"
+  exit 0
+}
 
 # Legalise only new and resized cells
 set changed {}
@@ -232,8 +254,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $changed] new or resized cells"
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -241,59 +261,98 @@ foreach inst $locked {
 check_placement
 
 # Nets whose pins changed or moved
-set touched 0
+global_route -end_incremental
+set reroute {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets_before [$net getName] {}
+      dict set reroute [$net getName] 1
     }
   }
 }
 dict for {name pins} [connections $block] {
   if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
-    incr touched
+    dict set reroute $name 1
   }
 }
-puts "ECO: $touched nets with changed or moved pins"
+puts "ECO: [dict size $reroute] nets with changed or moved pins"
+
+# Kept wires that end on a pin at a gcell line stop the router with DRT-1231, so those nets
+# are routed again as well (flow/common/kept_wires.tcl). Their global routes are those of the
+# finished bank.
+source [file join [file dirname [file normalize [info script]]] .. common kept_wires.tcl]
+set cut_ends [cut_wire_ends $block $reroute]
+puts "ECO: [dict size $cut_ends] kept nets end on a pin at a gcell line: $cut_ends"
+foreach name [dict keys $cut_ends] {
+  dict set reroute $name 1
+}
 
 # Routing
-# Only the changed nets get new global routes, and the rest keep those of the finished bank.
-# Every signal wire then goes and detailed routing runs along those guides. On the routed
-# bank the router's incremental mode stopped with DRT-1231 (a pin without access point) on
-# flops beside the changes, and again on other pins after their nets' wires went too. A full
-# new global route avoided that but moved every wire and gave back the repair (run
-# ipt_bank_eco_1).
-global_route -end_incremental
-if { [llength $changed] == 0 && $touched == 0 } {
-  # Nothing to route, so the finished bank's wires stay as they are.
-  puts "ECO: no cell changed, routing kept"
+# Only the nets above lose their wires. Should the router stop all the same, every signal wire
+# is destroyed and routed again along the global routes, as the earlier rounds did.
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt]
+if { [dict size $reroute] == 0 } {
+  puts "ECO: no net changed, routing kept"
+  set routing "kept"
 } else {
-  set unguided 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
-      && [llength [$net getGuides]] == 0 } {
-      incr unguided
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
     }
-  }
-  if { $unguided > 0 } {
-    error "ECO: $unguided nets without global routes"
-  }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+      error "ECO: net $name has no global route"
+    }
+    if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
     }
   }
-  puts "ECO: wires of $destroyed nets destroyed"
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt] \
-    -droute_end_iter 64 -verbose 1
+
+  # The incremental global route has already taken the wires of the nets it routed again.
+  set open 0
+  set kept 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" } {
+      incr open
+    } else {
+      incr kept
+    }
+  }
+  puts "ECO: $open nets to route, wires of $kept nets kept"
+  set routing "incremental"
+  if { [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message] } {
+    puts "ECO: incremental routing stopped ($message), every signal wire is routed again"
+    set destroyed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "ECO: wires of all $destroyed signal nets destroyed"
+    set routing "full"
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
   if { ![design_is_routed] } {
     error "ECO: design has unrouted nets"
   }
   check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 }
+set violations 0
+if { [file exists $drc_report] } {
+  set channel [open $drc_report]
+  while { [gets $channel line] >= 0 } {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "ECO: routing $routing, $violations router violations left"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -5,11 +5,19 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The early views come from the clock tree's database on placement estimates, for the top's
+# placement while the bank is routed (VIEWS_DESIGN=4_cts.odb, VIEWS_ESTIMATE=1).
+set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) : "6_final.odb"}]
+read_db $::env(RESULTS_DIR)/$design
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if { [info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE) eq "1" } {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 
 # write_timing_model counts source latency into the view, and the top brings its own.
