@@ -4,7 +4,7 @@
 NUM_CORES ?= 6
 SIGNOFF ?= signoff
 
-.PHONY: all model model-all bench bank-place bank top-place top views signoff ci clean
+.PHONY: all model model-all bench bank-place bank top-place top views signoff checks ci clean
 
 all: bank top
 
@@ -36,12 +36,35 @@ top: bank
 
 # Full sign-off of both levels from a clean checkout, with the project's own checks: scan
 # shift through every chain, clock insertion and skew at every corner, flat timing across the
-# hierarchy, the four-state reset simulation and the reorder-buffer sweep
-# Every step runs even when an earlier one fails, and the target fails if any did.
-signoff: bank top
+# hierarchy, the four-state reset simulation and the reorder-buffer sweep.
+# The top is placed on the bank's early views while the bank is routed, and the bank's sign-off
+# runs beside the top's clock tree, so that at most 15 threads run at once. Each stage's wall
+# time goes to build/schedule.csv and its output to build/logs. A build stage that fails stops
+# the run; every check runs even when an earlier one fails, and the target fails if any did.
+STAGE = scripts/stage.sh
+
+signoff:
+	@mkdir -p build/logs && rm -f build/schedule.csv
+	@$(STAGE) bank-clock-tree 6 $(MAKE) -C flow bank-early-views NUM_CORES=6
+	@$(STAGE) bank 6 $(MAKE) -C flow bank NUM_CORES=6 & bank=$$!; \
+	$(STAGE) top-place 8 $(MAKE) -C flow/bled_ipt place TOP_THREADS=8; top=$$?; \
+	wait $$bank && test $$top -eq 0
+	@$(STAGE) bank-signoff 6 $(SIGNOFF) run signoff/ipt_bank.toml -j 6 & bank=$$!; \
+	$(STAGE) top-clock-tree 8 $(MAKE) -C flow/bled_ipt grt TOP_THREADS=8; top=$$?; \
+	wait $$bank; echo $$? >build/logs/bank-signoff.status; test $$top -eq 0
+	@$(STAGE) top-route 14 $(MAKE) -C flow/bled_ipt route TOP_THREADS=8 TOP_ROUTE_THREADS=14
+	@$(STAGE) top-finish 8 $(MAKE) -C flow/bled_ipt flow-final TOP_THREADS=8
+	@$(STAGE) top-eco 14 $(MAKE) -C flow/bled_ipt route-eco2 TOP_THREADS=8 TOP_ROUTE_THREADS=14
+	@$(STAGE) top-views 8 $(MAKE) -C flow/bled_ipt handoff TOP_THREADS=8
+	@status=$$(cat build/logs/bank-signoff.status); \
+	$(STAGE) top-signoff 9 $(SIGNOFF) run signoff/bled_ipt.toml -j 9 & top=$$!; \
+	$(STAGE) checks 6 $(MAKE) checks NUM_CORES=6 || status=1; \
+	wait $$top || status=1; \
+	exit $$status
+
+# Our own checks on the built levels
+checks:
 	@status=0; \
-	$(SIGNOFF) run signoff/ipt_bank.toml || status=1; \
-	$(SIGNOFF) run signoff/bled_ipt.toml || status=1; \
 	$(MAKE) -C flow bank-scan bank-scan-broken top-scan top-scan-broken top-scan-isolation top-scan-isolation-broken top-audit NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -C flow clock-report LEVEL=ipt_bank NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -C flow clock-report LEVEL=bled_ipt NUM_CORES=$(NUM_CORES) || status=1; \

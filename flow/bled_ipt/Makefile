@@ -14,17 +14,26 @@ CELLS := $(BUILD)/cells
 TOP := $(BUILD)/bled_ipt
 TOP_RESULTS := $(TOP)/results/asap7/bled_ipt/base
 BANK_VIEWS ?= $(BUILD)/ipt_bank/views
+# The bank's abstract follows from its pin table and is the same from its clock tree on, so the
+# top can be synthesized, floorplanned and placed on the views written from the bank's clock
+# tree while the bank is routed. From the clock tree on, the top reads the finished bank's views.
+BANK_PLACE_VIEWS ?= $(BUILD)/ipt_bank/views_early
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can replace it.
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS) \
-	DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(TOP) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(2) \
+	DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(TOP) BANK_VIEWS=$(abspath $(1)) \
 	DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)"
+TOP_ORFS = $(call top_orfs,$(BANK_VIEWS),$(TOP_THREADS))
+TOP_PLACE_ORFS = $(call top_orfs,$(BANK_PLACE_VIEWS),$(TOP_THREADS))
+# Detailed routing and the post-route ECO run alone once the bank is done, on more threads.
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+TOP_ROUTE_ORFS = $(call top_orfs,$(BANK_VIEWS),$(TOP_ROUTE_THREADS))
 
 # ORFS runs its own threads, and the checks read what the flow has just written.
 .NOTPARALLEL:
 
 
-.PHONY: cells views synth synth-ci floorplan place cts grt route flow-final eco eco2 eco3 eco4 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
+.PHONY: cells views place-views synth synth-ci floorplan place cts grt route flow-final route-eco route-eco2 route-eco2-pass eco eco2 eco3 eco4 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -34,8 +43,13 @@ views:
 		test -f $(BANK_VIEWS)/$$view || { echo "missing bank view $(BANK_VIEWS)/$$view"; exit 1; }; \
 	done
 
-synth: cells views
-	$(TOP_ORFS) synth
+place-views:
+	@for view in ipt_bank.lef ipt_bank_slow.lib ipt_bank_fast.lib; do \
+		test -f $(BANK_PLACE_VIEWS)/$$view || { echo "missing bank view $(BANK_PLACE_VIEWS)/$$view"; exit 1; }; \
+	done
+
+synth: cells place-views
+	$(TOP_PLACE_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/synth.v
 
 # The top alone, with ipt_bank as a black box, for the early check where no bank view exists yet
@@ -53,27 +67,88 @@ synth-ci: cells
 		{ echo "synth-ci: expected eight plain ipt_bank instances in $(TOP)/synth.v"; exit 1; }
 
 floorplan: synth
-	$(TOP_ORFS) floorplan
+	$(TOP_PLACE_ORFS) floorplan
 
 place: floorplan
-	$(TOP_ORFS) place
+	$(TOP_PLACE_ORFS) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP)/scan_chains.txt
 
-cts: place
-	$(TOP_ORFS) cts
+# From the clock tree on, each stage runs the flow's step alone and is redone when the content
+# of what it reads has changed since its last run (STAGE.md5 in the results folder).
+define top_stage
+	@if [ -f $(TOP_RESULTS)/$(1).md5 ] && [ -f $(TOP_RESULTS)/$(3) ] && \
+		md5sum $(2) | cmp -s - $(TOP_RESULTS)/$(1).md5; then \
+		echo "$(1): inputs unchanged since the last run, kept"; \
+	else \
+		rm -f $(TOP_RESULTS)/$(1).md5 && $(4) && md5sum $(2) >$(TOP_RESULTS)/$(1).md5; \
+	fi
+endef
+
+BANK_VIEW_FILES = $(addprefix $(abspath $(BANK_VIEWS))/,ipt_bank.lef ipt_bank_slow.lib ipt_bank_fast.lib)
+CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(CURDIR)/config.mk \
+	$(addprefix $(CURDIR)/,pre_cts.tcl post_cts.tcl clock_balance.tcl eco_clock.tcl eco2_clock.tcl netlist.tcl geometry.tcl) \
+	$(PROJECT)/flow/common/post_cts.tcl $(PROJECT)/constraints/bled_ipt.sdc $(BANK_VIEW_FILES)
+GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(CURDIR)/config.mk $(CURDIR)/fastroute.tcl
+ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(CURDIR)/config.mk $(CURDIR)/edge_straps.tcl
+FINISH_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(CURDIR)/config.mk $(abspath $(BANK_VIEWS))/../final.gds
+
+cts: place views
+	$(call top_stage,cts,$(CTS_INPUTS),4_cts.odb,$(TOP_ORFS) do-cts)
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.odb
 
 # Global route is judged on its own before detailed routing starts.
 grt: cts
-	$(TOP_ORFS) grt
+	$(call top_stage,grt,$(GRT_INPUTS),5_1_grt.odb,$(TOP_ORFS) do-5_1_grt)
 
 route: grt
-	$(TOP_ORFS) route
+	$(call top_stage,route,$(ROUTE_INPUTS),5_route.odb,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 flow-final: route
-	$(TOP_ORFS) finish
+	$(call top_stage,finish,$(FINISH_INPUTS),6_final.odb,$(TOP_ORFS) do-finish do-gds)
 
+# Post-route repair of the finished top, as variant route_eco: clock leaves and port branches,
+# long nets, setup and hold, with only the changed nets routed again (route_eco.tcl). A second
+# pass of the same script on the first one's result, as variant route_eco2, runs only when the
+# first leaves a miss (misses.txt). Each pass is skipped when its source, the script and what it
+# reads are the ones that it last ran on.
+ROUTE_ECO_SCRIPTS = $(CURDIR)/route_eco.tcl $(CURDIR)/clock_balance.tcl $(CURDIR)/eco_clock.tcl \
+	$(CURDIR)/eco2_clock.tcl $(CURDIR)/netlist.tcl $(CURDIR)/fastroute.tcl $(PROJECT)/constraints/bled_ipt.sdc \
+	$(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib $(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
+ROUTE_ECO_RESULTS := $(TOP)/results/asap7/bled_ipt/route_eco
+ROUTE_ECO2_RESULTS := $(TOP)/results/asap7/bled_ipt/route_eco2
+
+define route_eco_pass
+	@if [ -f $(2)/inputs.md5 ] && [ -f $(2)/6_final.odb ] && \
+		md5sum $(1)/6_final.odb $(1)/6_final.spef $(ROUTE_ECO_SCRIPTS) | cmp -s - $(2)/inputs.md5; then \
+		echo "$(3): inputs unchanged since the last pass, kept"; \
+	else \
+		rm -f $(2)/inputs.md5 && \
+		$(TOP_ORFS) FLOW_VARIANT=$(3) clean_finish && \
+		$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/route_eco.tcl ECO_SOURCE=$(1) \
+			ECO_MISSES=$(2)/misses.txt RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ORFS) FLOW_VARIANT=$(3) do-6_report do-gds && \
+		md5sum $(1)/6_final.odb $(1)/6_final.spef $(ROUTE_ECO_SCRIPTS) >$(2)/inputs.md5; \
+	fi
+endef
+
+route-eco: flow-final
+	$(call route_eco_pass,$(TOP_RESULTS),$(ROUTE_ECO_RESULTS),route_eco)
+
+route-eco2: route-eco
+	@if [ "$$(cat $(ROUTE_ECO_RESULTS)/misses.txt)" = "0" ]; then \
+		echo "route-eco2: the first pass left no miss, not run"; \
+		rm -rf $(ROUTE_ECO2_RESULTS); \
+	else \
+		$(MAKE) --no-print-directory route-eco2-pass; \
+	fi
+
+route-eco2-pass:
+	$(call route_eco_pass,$(ROUTE_ECO_RESULTS),$(ROUTE_ECO2_RESULTS),route_eco2)
+
+# The four post-route rounds below closed the layout of record from run 11, each on the last
+# one's result. They stay as its record and take no part in the build (final takes route-eco).
+#
 # Post-route repair on the routed parasitics, as variant eco of the finished top, in three
 # rounds, each on the last one's result. The first balances the clock branches of the port
 # registers and the bank branch, splits slow clock leaves, buffers long nets that stay over the
@@ -150,7 +225,7 @@ eco3: eco2
 		md5sum $(TOP_ECO3_INPUTS) >$(TOP_ECO3_STAMP); \
 	fi
 
-# Fourth round on the third round's result, as variant eco4, whose result is the top of record:
+# Fourth round on the third round's result, as variant eco4, whose result was the top of record:
 # a clock delay ahead of the update port gate for the four update-port inputs that still missed
 # setup, a buffer in the middle of each feed still over the slew limit, and hold repair on the
 # paths that the delay shortened; only the nets whose pins changed or moved are routed again
@@ -175,13 +250,14 @@ eco4: eco3
 	fi
 
 # The variant whose result is the top of record, for the views and pictures made from it
-TOP_FINAL_VARIANT := eco4
+TOP_FINAL_VARIANT = $$(cat $(TOP)/final_variant.txt)
 
-final: eco4
-	cp $(TOP_ECO4_RESULTS)/6_final.odb $(TOP)/final.odb
-	cp $(TOP_ECO4_RESULTS)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_ECO4_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_ECO4_RESULTS)/6_final.spef $(TOP)/final.spef
+final: route-eco2
+	@if [ -f $(ROUTE_ECO2_RESULTS)/6_final.odb ]; then echo route_eco2; else echo route_eco; fi \
+		>$(TOP)/final_variant.txt
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+		cp $(TOP)/results/asap7/bled_ipt/$$(cat $(TOP)/final_variant.txt)/$$file $(TOP)/final.$${file#6_final.}; \
+	done
 
 # Feed points of the drop analysis, from the floorplan's bumps
 bumps:

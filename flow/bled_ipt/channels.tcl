@@ -27,6 +27,16 @@ namespace eval fp {
     odb::dbRegion_destroy $region
   }
 
+  # Port registers released
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "channels: $released port registers released"
+
   # Pass-through repeaters
   # Each bit runs about 400 um from stage 1 to stage 2. A repeater in each of the three
   # channels, at the height of its stage 1 register, splits the run into spans of one bank

@@ -123,7 +123,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export PRE_CTS_TCL = $(FLOW_DIR)/bled_ipt/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/bled_ipt/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+# Routing moved repaired setup paths by up to about 20 ps in the post-route rounds of run 11.
+export SETUP_SLACK_MARGIN = 15
 # The reorder buffers' select nets ended 30 to 40 ps over the slew limit on routed parasitics
 # at a margin of 10%.
 export SLEW_MARGIN = 20

@@ -12,6 +12,19 @@ namespace eval fp {
   remove_buffers
   buffer_ports
 
+  # The lookup and update buses cross a bank row from their pins to their port buffers in the
+  # band, where no cell can stand. The resizer buffered those wires and legalization moved its buffers into
+  # the channels, about 475 ps of detours on upd_cmd_data (run bled_ipt_onepass_1), so the
+  # wires are left to the router as they are.
+  set untouched 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(lk[01]_(req|rsp)|upd_(cmd|sts))_} [$bterm getName]]} {
+      [$bterm getNet] setDoNotTouch 1
+      incr untouched
+    }
+  }
+  puts "fences: $untouched lookup and update input nets left to the router"
+
   # Fences
   # Every cell is fenced, so that the channels between bank columns stay free for the
   # repeaters and clock buffers that come later. Placement blockages in the channels would do
@@ -64,6 +77,72 @@ namespace eval fp {
   if {$band_high <= $band_low} {
     error "fences: no rows in the band"
   }
+  # Port registers
+  # The lookup and update buses climb over a bank from their pins on the south edge and enter
+  # the band right under them. A register that the placer leaves farther along the band spends
+  # the port's 400 ps in repeaters (about 500 ps on upd_cmd_data in run bled_ipt_eco_4), so each
+  # bus's registers stand in the band's bottom rows under its pins, in pin order, at half the
+  # row's length. They are held there (FIRM) while the global placer spreads the rest, and
+  # channels.tcl releases them. A control input that reaches more than four registers is left
+  # to the placer.
+  set bottom_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $middle && [$box xMax] > $middle && [$box yMin] >= round($band_low * $dbu)} {
+      lappend bottom_rows [list [$box yMin] $row]
+    }
+  }
+  set bottom_rows [lmap entry [lsort -integer -index 0 $bottom_rows] {lindex $entry 1}]
+  set port_groups [dict create]
+  set taken [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(lk[01]_(req|rsp)|upd_(cmd|sts))_} [$bterm getName] -> interface]} {
+      continue
+    }
+    set registers [port_registers $bterm]
+    if {[llength $registers] == 0 || [llength $registers] > 4} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach inst $registers {
+      if {![dict exists $taken [$inst getName]]} {
+        dict set taken [$inst getName] 1
+        dict lappend port_groups $interface [list $pin_x $inst]
+      }
+    }
+  }
+  set site [expr {round($site_width * $dbu)}]
+  dict for {interface entries} $port_groups {
+    set entries [lsort -integer -index 0 $entries]
+    set width 0
+    foreach entry $entries {
+      set width [expr {max($width, [[[lindex $entry 1] getMaster] getWidth])}]
+    }
+    set pitch [expr {2 * int(ceil($width / double($site))) * $site}]
+    set low [lindex $entries 0 0]
+    set high [lindex $entries end 0]
+    set columns [expr {max(1, ($high - $low + $pitch) / $pitch)}]
+    set rows [expr {int(ceil([llength $entries] / double($columns)))}]
+    if {$rows > [llength $bottom_rows] / 4} {
+      error "fences: $interface needs $rows rows of port registers"
+    }
+    set left [expr {($low + $high) / 2 - $columns * $pitch / 2}]
+    set index 0
+    foreach entry $entries {
+      set row [lindex $bottom_rows [expr {$index % $rows}]]
+      set origin [[$row getBBox] xMin]
+      set x [expr {$origin + (($left + ($index / $rows) * $pitch - $origin) / $site) * $site}]
+      set inst [lindex $entry 1]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      incr index
+    }
+    puts [format "fences: %s holds %d port registers in %d columns of %d rows from x %.2f um" \
+      $interface [llength $entries] $columns $rows [expr {$left / double($dbu)}]]
+  }
+
   set band_cells {}
   foreach inst [$block getInsts] {
     if {![$inst isFixed] && [$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"} {

@@ -84,4 +84,43 @@ namespace eval fp {
     }
     error "netlist: no single register after [$register getName]"
   }
+
+  # Registers that a port reaches through combinational cells: the first ones behind an input,
+  # the last ones ahead of an output. Banks end the search.
+  proc port_registers {bterm} {
+    set direction [$bterm getIoType]
+    set front [list [$bterm getNet]]
+    set seen {}
+    set registers {}
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        if {$direction eq "INPUT"} {
+          set cells [loads $net]
+        } else {
+          set driver [$net getFirstOutput]
+          set cells [expr {$driver eq "NULL" ? {} : [list $driver]}]
+        }
+        foreach iterm $cells {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {[[$inst getMaster] isSequential]} {
+            dict set registers [$inst getName] $inst
+            continue
+          }
+          foreach term [signal_terms $inst [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]] {
+            lappend next [$term getNet]
+          }
+        }
+      }
+      set front $next
+    }
+    return [dict values $registers]
+  }
 }

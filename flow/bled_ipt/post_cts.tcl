@@ -167,7 +167,7 @@ set_propagated_clock [all_clocks]
 
 # Clock nets over the slew limit
 # Gated nets whose registers the placer spread over 100 um and more, and the tall clusters of
-# the end columns, left wires long enough to pass 60 ps of slew at the clock pins. A clock net
+# the end columns, left wires long enough to pass 60 ps of slew at the clock pins. A leaf net
 # whose worst pin is over 50 ps at the slow corner is split along its longer side, and the far
 # half gets a copy of its buffer on the same parent net, so that both halves keep the same
 # number of levels. The 10 ps below the typical-corner limit are kept for routed wires.
@@ -219,6 +219,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
         if { [$output getNet] eq "NULL" } {
           continue
         }
+        # A net that feeds further buffers is no leaf. Splitting such nets hung taps behind
+        # chains of copies (run 11: clk_tap_6 four buffers below the band's tree).
+        set loads {}
+        break
       }
       lappend loads $iterm
       set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
@@ -288,5 +292,30 @@ foreach pin $bank_pins {
   lappend spread [format "%s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 puts "Bank clock: pin arrivals [join $spread {, }]"
+
+# Branch balance
+# The tree builder builds each tap's and each gate's tree on its own and leaves them far apart
+# (run 11: lookup port 0's registers from -74 to +137 ps of the register mean under placement
+# estimates). Inner nets that the leaf splits loaded with more than eight buffers first get a
+# level of their own, because their routed wires came out 120 to 200 ps slower than the
+# estimate (run bled_ipt_eco_1). Each branch then moves towards its registers' bounds, and the
+# bank branch follows the register mean.
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+eco_clock::fan_out [eco_clock::slow_inner_nets 0.0 9] 8
+set balance_pins [concat [eco_clock::register_pins] $bank_pins]
+eco_clock::take_baseline $balance_pins
+eco_clock::balance_branches [eco_clock::register_bounds 40.0]
+eco_clock::balance_bank_branch
+estimate_parasitics -placement
+set spread {}
+foreach pin $bank_pins {
+  lappend spread [format "%s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+puts "Bank clock: pin arrivals after the balance [join $spread {, }]"
+
+# Long nets
+# Global routing found 838 nets over the slew limit that the placement estimate had passed,
+# and buffering them there took 14 minutes (run 11). They are buffered here with a wider margin.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 
 source [file join [file dirname [file normalize [info script]]] .. common post_cts.tcl]

@@ -1,0 +1,275 @@
+# Post-route repair of the finished top, routed incrementally
+# Run through ORFS 'run' with FLOW_VARIANT set to the ECO's variant and ECO_SOURCE at the
+# results folder of the routed top. 'do-6_report do-gds' of the same variant then extract,
+# report and stream the result. Only the nets whose pins changed or moved lose their wires;
+# should the router stop all the same, every signal wire is routed again along the global
+# routes and the log says so. ECO_DRY=1 stops after the repairs, with the estimated slacks.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(ECO_SOURCE)
+read_db [file join $source_dir 6_final.odb]
+
+# Constraints in func mode, as sign-off times it; the SPEF is read on both sides of the SDC
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+set spef [file join $source_dir 6_final.spef]
+read_parasitics $spef
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+read_parasitics $spef
+
+proc slew_violators {corner} {
+  set file [file join $::env(OBJECTS_DIR) eco_slew_$corner.rpt]
+  report_check_types -scenes $corner -max_slew -violators -no_line_splits > $file
+  set names {}
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    if { [string match *VIOLATED* $line] } {
+      lappend names [lindex $line 0]
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+proc timing_summary {when} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d slew violations" \
+      $when $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}] \
+      [llength [slew_violators $corner]]]
+  }
+}
+
+proc connections {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc term_location {term dbu} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+  } else {
+    set box [[$term getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The nearest point to (x, y) that lies at least 1.5 um outside every macro
+proc off_macros {x y block} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - 1.5}]
+    set y0 [expr {[$box yMin] / double($dbu) - 1.5}]
+    set x1 [expr {[$box xMax] / double($dbu) + 1.5}]
+    set y1 [expr {[$box yMax] / double($dbu) + 1.5}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set best [lindex [lsort -real -index 0 [list \
+        [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]] 0]
+      return [off_macros [lindex $best 1] [lindex $best 2] $block]
+    }
+  }
+  return [list $x $y]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+timing_summary before
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [connections $block]
+
+# Clock
+# Leaves whose slowest register pin slews more than 62 ps at SS on the extracted parasitics
+# are split (about 54 ps at TT, against the 60 ps limit), and port registers more than 40 ps
+# from the register mean are moved towards it.
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+set leaves [eco_clock::slow_leaves 62.0]
+set balance_pins [eco_clock::register_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend balance_pins [get_pins [$inst getName]/clk]
+  }
+}
+eco_clock::take_baseline $balance_pins
+eco_clock::split_leaves $leaves
+eco_clock::balance_port_branches 40.0
+read_parasitics $spef
+
+# Long nets
+# Each pin over the slew limit at SS gets a BUFx8 in the middle of its feed, off the macros.
+set line_cell BUFx8_ASAP7_75t_L
+set lines 0
+foreach name [slew_violators slow] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+    puts "ECO: slew violator $name is not an instance input with a driver, left"
+    continue
+  }
+  set net [$iterm getNet]
+  lassign [term_location [$net getFirstOutput] $dbu] x0 y0
+  lassign [term_location $iterm $dbu] x1 y1
+  lassign [off_macros [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $block] x y
+  insert_buffer -buffer_cell $line_cell -net [$net getName] -load_pins [get_pins $name] \
+    -location [list $x $y] -buffer_name eco_line
+  incr lines
+}
+puts "ECO: $lines line buffers"
+timing_summary edits
+
+# Setup and hold
+# Incremental routing of the changed nets moved setup and hold by under 1 ps in the fourth
+# round of run 11, and sign-off read setup 3 ps below the flow. Setup is repaired with 15 ps
+# of margin and hold with 8 ps, and hold may not take the setup margin back.
+repair_timing -setup -setup_margin 15 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 8 -setup_margin 15 -skip_buffer_removal -verbose
+timing_summary repaired
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"} {
+  puts "ECO: dry run, stopped before placement and routing"
+  exit 0
+}
+
+# Legalise only new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $changed] new or resized cells: [lmap inst $changed {$inst getName}]"
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Routing: the wires of nets whose pins changed or moved go, the rest stay
+global_route -end_incremental
+set touched {}
+dict for {name pins} [connections $block] {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+    lappend touched $name
+  }
+}
+source [file join [file dirname [file normalize [info script]]] .. common kept_wires.tcl]
+set reroute {}
+foreach name $touched {
+  dict set reroute $name 1
+}
+set cut_ends [cut_wire_ends $block $reroute]
+puts "ECO: [dict size $cut_ends] kept nets end on a pin at a gcell line: [lrange $cut_ends 0 9] ..."
+lappend touched {*}[dict keys $cut_ends]
+foreach name $touched {
+  set net [$block findNet $name]
+  if { [$net isSpecial] } {
+    continue
+  }
+  # A leaf buffer whose lone register went to its copy keeps a net without loads.
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+    error "ECO: changed net $name has no global route"
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $touched] nets changed or moved, their wires destroyed: [lrange $touched 0 9] ..."
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt]
+if { [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message] } {
+  puts "ECO: incremental detailed routing stopped ($message); every signal wire is routed again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of all $destroyed signal nets destroyed"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+if { ![design_is_routed] } {
+  error "ECO: design has unrouted nets"
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+file copy -force [file join $source_dir 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+file copy -force [file join $source_dir 6_final.sdc] [file join $::env(RESULTS_DIR) 6_final.sdc]
+
+# Slack on fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(OBJECTS_DIR) eco.spef]
+write_spef $spef
+read_parasitics $spef
+timing_summary after
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Misses left for a second pass
+set misses 0
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  if { [sta::worst_slack_scene $scene max] < 0 } {
+    incr misses
+  }
+  if { [sta::worst_slack_scene $scene min] < 0 } {
+    incr misses
+  }
+  incr misses [llength [slew_violators $corner]]
+}
+puts "ECO: $misses misses left"
+set channel [open $::env(ECO_MISSES) w]
+puts $channel $misses
+close $channel
