@@ -6,8 +6,9 @@ hand-off sheet and working concrete cases through it. Findings R1 to R10 came fr
 review and cases S1 to S5 from the second. Each case below held for the plan as it then stood.
 Case T1 came later from the placed timing of the top, cases T2 to T6 from the top's first
 routed layout and its sign-off, cases T7 to T10 from the sign-off of top run 11 and the bank's
-last open run, case T11 from the first round of the top's post-route ECO, and case T12 from the
-sign-off after its third round. Their changes were checked by the testbench, the throughput model
+last open run, case T11 from the first round of the top's post-route ECO, case T12 from the
+sign-off after its third round, and cases T13 to T16 from the work on a flow that builds the
+signed-off layout in one pass. Their changes were checked by the testbench, the throughput model
 and the runs named, and have not had a separate review by reviewers who had no part in them.
 The fixes are in the implementation plan and in *Bled-IPT interface*. The Status column names the
 run that decides each case until its result is recorded.
@@ -306,3 +307,49 @@ run that decides each case until its result is recorded.
        ``clocks`` and flat timing on its result.
      - Fixed: setup passes in ``bled_ipt_signoff_8``; flat timing +0.5 ps at SS, port
        registers within 28.1 ps of the mean (``runs/bled_ipt_eco_4.rst``)
+   * - T13
+     - The layout of record is not what the committed flow makes. The top was placed, its tree
+       built and its global route made on the views of an earlier bank (commit 9d9da36), and a
+       clean build places it on the bank of record's views, so that ``make signoff`` from a
+       clean checkout builds a different layout, to which the four ECO rounds were never
+       applied.
+     - high
+     - The flow is rebuilt so that one pass closes both levels: the top is placed on the views
+       written from the bank's clock tree, whose abstract is the finished bank's, and every stage
+       from the clock tree on reads the finished bank's views. Release 1.0 is made only from a
+       clean build.
+     - ``make signoff`` from a clean clone, its schedule in ``build/schedule.csv``.
+     - Open: the first one-pass trial of the top (``bled_ipt_onepass_1``) did not close
+   * - T14
+     - The top's ECO rounds name their edits by instance (round 4's clock delay ahead of
+       ``u_update.u_port_gate.u_icg``) and react to one layout each; on a new layout they may do
+       nothing useful, or harm.
+     - medium
+     - One post-route ECO (``route_eco.tcl``) finds its edits by query: slow clock leaves, port
+       branches off the mean, pins over the slew limit, setup and hold repair, and routes only
+       the nets it changes. A second pass of the same script runs only when the first leaves a
+       miss.
+     - Run ``bled_ipt_onepass_1`` (858 edits found by query on a new layout).
+     - Open: the pass routed its 1,433 nets without DRT-1231; its result is in the run record
+   * - T15
+     - ``upd_cmd_data`` crossed about 500 ps of repeaters between its pins and
+       ``u_update.port_key``, after the port budget's 400 ps, because the placer left the port
+       registers far along the band.
+     - medium
+     - Each lookup and update bus's port registers stand under its pins in the band's bottom
+       rows during global placement (``fences.tcl``); the wires from the south input pins over
+       the bank row to their port buffers are left untouched by the resizer, whose buffers
+       legalization had moved into the channels.
+     - Placed slack of the port paths, then the routed path in the run record.
+     - Partly fixed: placed slack +369 ps (``bled_ipt_onepass_1``); the routed path still missed
+       by 81 ps through six resizer buffers on the pin wire, which the next trial leaves untouched
+   * - T16
+     - A clean ``make signoff`` took about 13.3 hours, longer than the machine can be counted on
+       to run without a stop.
+     - high
+     - The bank's ECO routes only what it changes in one round, the top has one ECO, the top is
+       placed while the bank routes, the bank's sign-off runs beside the top's clock tree, and
+       the top's routing and ECO run alone on 14 threads; at most 15 threads run at once.
+     - The stage times of a clean ``make signoff`` (``build/schedule.csv``).
+     - Open: estimated at about 4.8 hours from the stage times measured so far; no clean run yet
+

@@ -403,6 +403,12 @@ so the port registers in the band stay within about 150 um of their pins, as the
 below require. Each pass-through bit enters and leaves at the same height and runs straight
 across on M6.
 
+Each lookup and update bus's port registers (the first registers behind its inputs and the last
+ahead of its outputs) stand in the band's bottom rows right under the bus's pins, in pin order,
+while the global placer spreads the other cells (``fences.tcl``), and are released afterwards.
+The wire from each south input pin to its port buffer crosses a bank row, where no cell can
+stand, so the resizer leaves it alone: its buffers would be legalized into the channels.
+
 Each bank has 385 pins on its south edge (before mirroring), on M3 and M5 along the logic region:
 279 inputs (two lookup requests of 70 bits, a command of 89, a configuration access of 42,
 clock, reset, scan enable, four scan inputs and ``clear_start``) and 106 outputs (an answer of 47
@@ -498,7 +504,18 @@ Most hold buffers sit on the 576 pass-through stage 1 inputs, whose registers ar
 than the mean that the port budgets count from, and on scan inputs between branches. The target
 is at most 1,500 hold buffers, which needs the west end column's tap to run early.
 
-The routed tree is trimmed in the top's post-route ECO (``flow/bled_ipt/eco_clock.tcl``). On run
+The one-pass flow balances the tree at the clock-tree stage (``post_cts.tcl`` with
+``clock_balance.tcl``). Inner clock nets with more than eight loads first get a level of their
+own, and every branch (its clock gate, or else its leaf buffer) then moves towards its registers'
+bounds from the register mean at SS, by a delay buffer or one level up the tree. Input port
+registers are held 50 to 10 ps early, because an input has 0 ps of hold from the mean and the 5%
+late derate of its capture clock costs about 18 ps at FF. Output port registers stay within
+30 ps and the rest within 40 ps. In the first trial this brought the registers from -88 to
++137 ps of the mean (run 11's tree) to within 78 ps and the hold buffers from 5,818 to 4,017,
+but the routed tree moved the branches by up to about 100 ps from the placement estimates that
+the balance had used (run ``bled_ipt_onepass_1``).
+
+The routed tree of run 11 is trimmed in its post-route ECO (``flow/bled_ipt/eco_clock.tcl``). On run
 11's parasitics the end columns' taps came out about 50 ps shorter than the band's, the gated
 branches of the lookup and output ports stood 50 to 75 ps off the mean on either side, and a few
 reorder-entry registers sat alone 84 um and more from their leaf buffer. The ECO splits leaves
@@ -701,8 +718,9 @@ synchronizers, one period of their own clock (1.0 ns for ``rst_n``, 10 ns for ``
        -20.3 ps after ``bled_ipt_eco_3``
      - +6.0 ps at FF, on a path into a bank
 
-The post-route ECO stages route every signal wire again, since the router's incremental mode
-stopped with DRT-1231 on both levels. In the bank two rounds met timing (runs ``ipt_bank_eco_5``
+The post-route ECO stages of the layout of record route every signal wire again, since the
+router's incremental mode stopped with DRT-1231 on both levels (its cause and fix are under Build
+and run time). In the bank two rounds met timing (runs ``ipt_bank_eco_5``
 and ``ipt_bank_eco_6``). In the top the first two rounds' routing took back what their repair
 had reached, because the repair read the clock stage's edits on stale parasitics, and the third
 round, with no clock edit and flavour swaps on its routed result, left four setup endpoints
@@ -711,6 +729,67 @@ a line buffer and 9 hold buffers) and routed only the 20 nets whose pins changed
 router's incremental mode finished without DRT-1231, in 42 minutes at 8 threads, and the round
 met setup, hold and slew (run ``bled_ipt_eco_4``). The flat-timing margin at SS is thin
 (+0.5 ps on the update port's key inputs).
+
+Build and run time
+------------------
+
+``make signoff`` builds both levels in one pass from a clean checkout. The bank's base flow is
+followed by one post-route ECO that routes only the nets it changes, the nets of its new and
+resized cells and the kept nets whose wires end on a pin at a gcell line, which would otherwise
+stop the router with DRT-1231 (run ``ipt_bank_eco_7``). The top's flow reads: synthesis,
+floorplan, placement with each bus's port registers under its pins, clock tree with the branch
+balance, repair, global route, detailed route, one post-route ECO (``route_eco.tcl``, a second
+pass of the same script only when the first leaves a miss), finish. The four ECO rounds of run
+11 (``eco`` to ``eco4``) stay in ``flow/bled_ipt`` as the record of how the layout of record was
+closed, and no longer take part in the build.
+
+The bank's pins are fixed by ``flow/ipt_bank/pins.txt`` and it blocks every routing layer whole
+in its abstract, so the abstract written from its clock-tree database is byte for byte the
+finished bank's. The top is therefore synthesized, floorplanned and placed on views written from
+the bank's clock tree on placement estimates (``build/ipt_bank/views_early``) while the bank is
+routed. Placement reads a bank view only for pin capacitance and slew, which the routing of the
+bank hardly moves. Every later top stage, the top's sign-off and flat timing read the finished
+bank's views, and ``bank-views`` stops the build if the two abstracts differ. From the clock tree
+on, each top stage runs the flow's step alone and is redone when the content of what it reads
+has changed.
+
+.. list-table:: Build schedule, threads at once at most 15
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Step
+     - Stages
+     - Threads
+     - Estimate
+   * - 1
+     - Bank to its clock tree, early views
+     - 6
+     - 10 min
+   * - 2
+     - Bank to its views and checks, beside the top's synthesis and placement (8)
+     - 6 + 8
+     - 95 min
+   * - 3
+     - Bank sign-off, beside the top's clock tree and global route (8)
+     - 6 + 8
+     - 45 min
+   * - 4
+     - Top detailed route
+     - 14
+     - 55 min
+   * - 5
+     - Top finish, then its ECO (14) and views
+     - 8, 14
+     - 50 min
+   * - 6
+     - Top sign-off (9) beside our own checks (6)
+     - 9 + 6
+     - 45 min
+
+The estimates come from the stage times of the trials (runs ``ipt_bank_eco_7`` and
+``bled_ipt_onepass_1``, the top's routing scaled from 8 to 14 threads) and add up to about
+5 hours. No clean build has run yet, and ``build/schedule.csv`` records each stage's wall time
+when one does.
 
 Size estimate
 -------------

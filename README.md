@@ -28,9 +28,19 @@ against 1,500 (three tree builds gave 5,760, 5,711 and 5,818 before the ECO roun
 `bled_ipt_cts_2`, `bled_ipt_cts_3` and run 11; the pass-through stage 1 registers are clocked up to
 30 ps after the mean that the port budgets count from, and only a new tree and placement of the
 top moves them), register skew of 275.8 ps at SS (lookup port 0's entry registers are spread along
-the band), registers with an enable but no clock gate, and the bank's ECO stage routing every wire
-again (the top's fourth round routed incrementally, the bank's rounds stopped with DRT-1231).
+the band), registers with an enable but no clock gate, and the missing clean build.
 Release 1.0 has not been made (see Release).
+
+The committed flow is now the one-pass flow that is to make the release, and it has not closed
+yet. The bank's post-route ECO is one round that routes only the nets it changes: the cause of
+the old DRT-1231 stops was kept wires that end on a pin at a gcell line, which the ECO now routes
+again as well (run `ipt_bank_eco_7`, setup +12.6 ps at SS and hold +6.4 ps at FF on its own
+extraction, 56 minutes instead of two rounds of about 50). The top places each lookup and
+update bus's port registers under its pins, balances the clock branches at the tree and has one
+post-route ECO found by query. Its first trial (run `bled_ipt_onepass_1`) placed the port paths
+with +240 to +370 ps of slack and cut the hold buffers after the tree from 5,818 to 4,017, but
+routed to setup -82.7 ps at SS before its ECO, for two causes named in the run record; the
+fixes for both are written and their trial has not finished.
 
 ![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
@@ -82,16 +92,15 @@ die grew with its band, from 25% to 21% utilization, so that global routing ends
 
 ## Release
 
-Release 1.0 has not been made. It is to be the layout of record signed off by `make signoff` from
-a clean clone with an empty build folder, and on this machine that build takes longer than a
-working session: the bank to its second ECO round takes about 3.5 hours at six threads, the top
-to the end of its fourth ECO round about 8.3 hours at eight (each of the first three rounds
-routes every signal wire again, about 80 minutes; the fourth routes only the nets that it
-changes, 45 minutes), and both sign-offs with our own checks about 1.5 hours, about 13.3 hours
-in all. Both levels of the layout of record are signed off (see Status), but not yet from a
-clean clone.
-The hand-off package of the layout of record is built (`make handoff`, manifest in
-`runs/handoff_MANIFEST.txt`).
+Release 1.0 has not been made. It is to be made from one `make signoff` of a clean clone with an
+empty build folder that gives SIGNOFF PASS at both levels with every own check passing. The old
+flow took about 13.3 hours for that (the bank's two ECO rounds and the top's four, three of which
+routed every wire again), longer than the machine runs without a stop. The one-pass flow is
+estimated at about 5 hours (doc/plan.rst, Build and run time), with the bank and the top side by
+side and at most 15 threads at once, but it has not yet closed the top (see Status), and no clean
+build has run. The hand-off package of the layout of record was built by the old flow's
+`make handoff` (manifest in `runs/handoff_MANIFEST.txt`); `make handoff` now packs the one-pass
+flow's result.
 
 ## Tools
 
@@ -108,15 +117,16 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make -C model reference-test throughput` | Reference-model self-test and the throughput model |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make bank-place`, `make bank` | Bank to placement, or to GDS, views and scan shift |
-| `make -C flow bank-eco bank-eco2` | Two rounds of post-route repair of the bank (runs `ipt_bank_eco_5` and `ipt_bank_eco_6`), whose result `make bank` takes as the bank of record |
+| `make -C flow bank-eco` | Post-route repair of the bank in one round, routing only the nets it changes (run `ipt_bank_eco_7`); `make bank` takes its result. The bank of record came from two earlier rounds that routed every wire again (runs `ipt_bank_eco_5` and `ipt_bank_eco_6`) |
 | `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
-| `make -C flow/bled_ipt eco eco2 eco3 eco4` | Four rounds of post-route ECO of the top (runs `bled_ipt_eco_1` to `bled_ipt_eco_4`): clock balance at the port registers and long nets, then slow inner clock nets, then data paths alone with flavour swaps on the routed result, then a clock delay for the update port's inputs, a line buffer and hold buffers routed incrementally; `make top` takes the fourth |
+| `make -C flow/bled_ipt route-eco route-eco2` | The top's one post-route ECO, routed incrementally, and a second pass only when the first leaves a miss; `make top` takes the last pass |
+| `make -C flow/bled_ipt eco eco2 eco3 eco4` | The four post-route ECO rounds that closed the layout of record from run 11 (runs `bled_ipt_eco_1` to `bled_ipt_eco_4`), kept as its record and no longer part of the build |
 | `make -C flow top-scan-isolation top-scan-isolation-broken` | Proof behind func's false path from the scan inputs, and its broken copy, which must fail |
 | `make handoff` | Hand-off package of the layout of record in `build/handoff`, with its view check and `MANIFEST` |
 | `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
 | `make -C flow clock-report LEVEL=...` | Clock insertion, skew and tree slew of a routed level at each corner |
 | `make -C flow/bled_ipt scan scan-broken audit route-picture` | Top scan shift on the final netlists and once on a broken chain, cell audit, picture of the routed top |
-| `make signoff` | Every level from a clean checkout, then `signoff` on each and our own checks |
+| `make signoff` | Both levels from a clean checkout in one pass, the bank and the top side by side (at most 15 threads at once), then `signoff` on each and our own checks (`make checks`); stage times in `build/schedule.csv`, logs in `build/logs` |
 | `.ci/run` | The landing checks |
 
 `build/` holds every result and is never committed. Our own checks beside `signoff` are the
