@@ -153,10 +153,57 @@ ECO's 78 clock delays moved on estimates that the new clock wires did not follow
 pins at SS are output and scan ports, which the line buffers cannot reach. A second pass was not
 run, and the layout was not taken to sign-off: the causes lie before routing.
 
+Second trial, to global route
+-----------------------------
+
+A second trial (work folder ``top_op2``, 8 threads, commit d71b5b1 as committed) ran through
+``make -C flow/bled_ipt grt`` with the top synthesized, floorplanned and placed on early bank
+views written from the bank's clock-tree database, and its clock tree and global route on the
+views of the one-round bank of run ``ipt_bank_eco_7``, as a clean build would. It has the two
+fixes: the lookup and update input wires are left untouched by the resizer (262 nets), and the
+leaf split after the tree splits leaves only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First trial
+     - Second trial
+   * - Register mean at SS after the balance
+     - 595.1 ps
+     - 551.4 ps
+   * - Hold buffers after the tree
+     - 4,017
+     - 4,467
+   * - Global-route overflow, extra iterations
+     - 0 after 23
+     - 0 after 21
+   * - ``repair_design`` after global route
+     - 851 violations, 1,060 buffers, 850 s
+     - 750 violations, 845 buffers, 765 s
+   * - Setup at SS, ``func``, global-route estimates
+     - +59.6 ps
+     - +77.1 ps
+   * - Hold at FF, same
+     - -32.3 ps
+     - -27.5 ps (TNS -2,087)
+   * - ``upd_cmd_data[33]`` into ``u_update.port_key[33]``
+     - six buffers on the pin wire
+     - pin wire to ``input871`` to the register, +457 ps
+
+The leaf-only split lowered the insertion by about 44 ps. The branch balance on placement
+estimates did not hold the pass-through stage 1 registers early: read after the tree's repair,
+they stand 10 ps before to 32 ps after the register mean, and lookup port 0's latest branch
+153.6 ps after it. The balance edits delay buffers dropped at their loads before legalization,
+and the arrivals move again when legalization and routing place the buffers and wires.
+
 What follows
 ------------
 
-Fixes written for the next trial, not yet run: the south input nets stay untouched by the
-resizer (``fences.tcl``), and the leaf split after the tree splits leaves only
-(``post_cts.tcl``). The clock balance needs arrivals closer to the routed tree than placement
-estimates give, and the output port pins over the slew limit need their buffers nearer the pins.
+The trial shows what the next one must change before detailed routing starts: the branch
+balance has to be judged after the clock buffers are legalized and on global-route parasitics
+of the clock nets, or the tree built so that the taps of the end columns and of lookup port 0's
+entries come out early by construction; hold on the input port registers and scan hops is the
+largest remaining gap at global route. The output and scan ports over the slew limit need their
+channel-end buffers nearer the pins. The second trial was stopped after global route.

@@ -58,3 +58,4 @@ bled_ipt_onepass_1,d71b5b1,place,-14.3,,,,,
 bled_ipt_onepass_1,d71b5b1,grt,59.6,0.0,-32.3,0,,
 bled_ipt_onepass_1,d71b5b1,route,-82.7,-3561.8,-16.8,0,0,
 bled_ipt_onepass_1,d71b5b1,eco,-48.9,-675.7,-40.3,0,0,
+bled_ipt_onepass_2,d71b5b1,grt,77.1,0.0,-27.5,0,,
