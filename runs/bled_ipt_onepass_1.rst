@@ -156,7 +156,7 @@ run, and the layout was not taken to sign-off: the causes lie before routing.
 Second trial, to global route
 -----------------------------
 
-A second trial (work folder ``top_op2``, 8 threads, commit d71b5b1 as committed) ran through
+A second trial (run ``bled_ipt_onepass_2``, work folder ``top_op2``, 8 threads, commit d71b5b1) ran through
 ``make -C flow/bled_ipt grt`` with the top synthesized, floorplanned and placed on early bank
 views written from the bank's clock-tree database, and its clock tree and global route on the
 views of the one-round bank of run ``ipt_bank_eco_7``, as a clean build would. It has the two
