@@ -343,7 +343,8 @@ run that decides each case until its result is recorded.
      - Placed slack of the port paths, then the routed path in the run record.
      - Partly fixed: placed slack +369 ps (``bled_ipt_onepass_1``), where the routed path still
        missed by 81 ps through six resizer buffers on the pin wire; with the wire left untouched
-       the path has no buffer and +457 ps at global route (``bled_ipt_onepass_2``), not yet routed
+       the path has no buffer and +262 ps on placement estimates of the global-routed database
+       (``bled_ipt_onepass_2``), not yet routed
    * - T16
      - A clean ``make signoff`` took about 13.3 hours, longer than the machine can be counted on
        to run without a stop.

@@ -76,8 +76,11 @@ Global route and routing
    repair_timing: flow mode -213.5 -> -91.6 ps on u_bank2/scan_in[3] (shift hop at 1 GHz), 250 hold buffers
    [INFO DRT-0199]   Number of violations = 23658.  ...  = 0.   (8 iterations, 85 min)
 
-On global-route estimates in ``func`` (read back with ``read_guides``) setup was +59.6 ps at SS
-and hold -32.3 ps at FF, on scan hops from lookup port 0's entries into the crossbar. The
+A figure first recorded here, setup and hold in ``func`` on global-route estimates read back
+with ``read_guides``, is void: OpenROAD warns that ``read_guides`` allows no parasitics
+estimation (GRT-0008), so that reading had no wire parasitics at all (see the correction below).
+The flow's own repair at global route, in its ``flow`` mode, left setup -91.6 ps on a scan hop
+into ``u_bank2/scan_in[3]``, which ``func`` does not time (the log line above). The
 ``repair_design`` added before global routing did not lighten the one after it (851 against
 838 slew violations in run 11). The global-route stage took 35 minutes, as in run 11.
 
@@ -182,15 +185,10 @@ leaf split after the tree splits leaves only.
    * - ``repair_design`` after global route
      - 851 violations, 1,060 buffers, 850 s
      - 750 violations, 845 buffers, 765 s
-   * - Setup at SS, ``func``, global-route estimates
-     - +59.6 ps
-     - +77.1 ps
-   * - Hold at FF, same
-     - -32.3 ps
-     - -27.5 ps (TNS -2,087)
    * - ``upd_cmd_data[33]`` into ``u_update.port_key[33]``
      - six buffers on the pin wire
-     - pin wire to ``input871`` to the register, +457 ps
+     - pin wire to ``input871`` to the register, +262.2 ps at SS on placement estimates of the
+       global-routed database
 
 The leaf-only split lowered the insertion by about 44 ps. The branch balance on placement
 estimates did not hold the pass-through stage 1 registers early: read after the tree's repair,
@@ -198,12 +196,25 @@ they stand 10 ps before to 32 ps after the register mean, and lookup port 0's la
 153.6 ps after it. The balance edits delay buffers dropped at their loads before legalization,
 and the arrivals move again when legalization and routing place the buffers and wires.
 
+Correction: readings without wire parasitics
+--------------------------------------------
+
+Both trials' slacks at global route were first read with a script that loads the global-routed
+database, reads ``route.guide`` with ``read_guides`` and calls ``estimate_parasitics
+-global_routing``. OpenROAD answers with GRT-0008 (``read_guides`` allows no parasitics
+estimation) and the estimate then has no wire parasitics: on the second trial's database the
+pin wire of ``upd_cmd_data[33]`` showed 1.8 fF against 25.6 fF on placement estimates, and the
+register mean at SS 376.1 ps against 532.3 ps. The figures so read (setup +59.6 and +77.1 ps at
+SS, hold -32.3 and -27.5 ps at FF, +457 ps on the update-port path) are void and left out of this
+record and ``runs.csv``. The second trial has no figures at global route from the flow's
+parasitics: its own repair ran in ``flow`` mode, which times scan hops at 1 GHz (setup -68.2 ps
+left on ``u_bank3/scan_in[0]``) and held hold above 0 there.
+
 What follows
 ------------
 
 The trial shows what the next one must change before detailed routing starts: the branch
 balance has to be judged after the clock buffers are legalized and on global-route parasitics
 of the clock nets, or the tree built so that the taps of the end columns and of lookup port 0's
-entries come out early by construction; hold on the input port registers and scan hops is the
-largest remaining gap at global route. The output and scan ports over the slew limit need their
+entries come out early by construction;  The output and scan ports over the slew limit need their
 channel-end buffers nearer the pins. The second trial was stopped after global route.

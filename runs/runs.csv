@@ -55,7 +55,7 @@ bled_ipt_signoff_7,aaccdea,signoff,2.2,0.0,8.5,0,0,7416
 bled_ipt_signoff_8,aaccdea,signoff,2.2,0.0,8.5,0,0,7416
 ipt_bank_eco_7,d5742a8,final,12.6,0.0,6.4,0,0,
 bled_ipt_onepass_1,d71b5b1,place,-14.3,,,,,
-bled_ipt_onepass_1,d71b5b1,grt,59.6,0.0,-32.3,0,,
+bled_ipt_onepass_1,d71b5b1,grt,,,,0,,
 bled_ipt_onepass_1,d71b5b1,route,-82.7,-3561.8,-16.8,0,0,
 bled_ipt_onepass_1,d71b5b1,eco,-48.9,-675.7,-40.3,0,0,
-bled_ipt_onepass_2,d71b5b1,grt,77.1,0.0,-27.5,0,,
+bled_ipt_onepass_2,d71b5b1,grt,,,,0,,

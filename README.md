@@ -40,9 +40,9 @@ update bus's port registers under its pins, balances the clock branches at the t
 post-route ECO found by query. Its first trial (run `bled_ipt_onepass_1`) placed the port paths
 with +240 to +370 ps of slack and cut the hold buffers after the tree from 5,818 to 4,017, but
 routed to setup -82.7 ps at SS before its ECO, for two causes named in the run record. A
-second trial with both fixed reached global route with setup +77.1 ps at SS and hold -27.5 ps
-at FF on global-route estimates, and the clock balance on placement estimates did not hold the
-input registers early; it was not routed.
+second trial with both fixed reached global route and was not routed; the slacks first recorded
+for it at global route were read without wire parasitics and are void (run record), and the
+clock balance on placement estimates did not hold the input registers early.
 
 ![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
