@@ -407,7 +407,14 @@ Each lookup and update bus's port registers (the first registers behind its inpu
 ahead of its outputs) stand in the band's bottom rows right under the bus's pins, in pin order,
 while the global placer spreads the other cells (``fences.tcl``), and are released afterwards.
 The wire from each south input pin to its port buffer crosses a bank row, where no cell can
-stand, so the resizer leaves it alone: its buffers would be legalized into the channels.
+stand, so the resizer leaves it alone: its buffers would be legalized into the channels. Each
+output's port buffer stays in the band where the placer puts it, near its pin, as a BUFx12f, and
+its wire to the pin is left to the router in the same way (``channels.tcl``). Output buffers
+moved to the channel end nearest their pins reached them around the crowded pin wires, 140 to
+240 um routed for 40 to 60 um apart, with up to 530 ps of slew at SS (run
+``bled_ipt_onepass_1``). The post-route ECO sizes any port driver still over the slew limit to
+x12, moves a near one inward from its pin past the bank, and puts BUFx8 line buffers every 70 um
+on a far one, each ahead of the port alone.
 
 Each bank has 385 pins on its south edge (before mirroring), on M3 and M5 along the logic region:
 279 inputs (two lookup requests of 70 bits, a command of 89, a configuration access of 42,

@@ -58,16 +58,20 @@ namespace eval fp {
   puts "channels: $count pass-through bits, [expr {3 * $count}] repeaters"
 
   # Port buffers
-  # An output buffer left in the band drives up to 135 um of wire to its pin on the south or north
-  # edge, and the pin then misses the 320 ps slew limit (up to 477 ps). Each one moves to the
-  # end of the channel nearest its pin, so that the resizer buffers the run from the band.
-  # Packed into the last few rows, their runs to the pins overflowed the routing there, so they are
-  # spread over the last 20 um of the channel, one every other row.
+  # Output buffers once stood in the band as BUFx2 and drove up to 135 um of wire to their pins
+  # on the south or north edge, over the 320 ps slew limit (up to 477 ps, run
+  # bled_ipt_signoff_2). Moved to the channel end nearest the pin instead, they reached their
+  # pins over the crowded lookup wires: 140 to 240 um routed for 40 to 60 um apart, with 260 to
+  # 530 ps of slew at SS (run bled_ipt_onepass_1). Each output buffer now stays in the band, where
+  # the global placer put it near its pin, as a BUFx12f, and the wire to the pin climbs straight
+  # over the bank on the pin's own track: it is left to the router, as the input wires are.
+  # The register port's inputs on the north edge reached their buffers in the band over 134 um
+  # from the external driver (up to 439 ps of slew at SS, run bled_ipt_signoff_2), so their
+  # buffers go to the end of the channel nearest the pin, spread over the last 20 um of the
+  # channel, one every other row.
   set moved 0
+  set upsized 0
   set stacked [dict create]
-  # The register port's inputs on the north edge had the same problem from the other side:
-  # the external driver reached its buffer in the band over 134 um (up to 439 ps of slew at
-  # SS, run bled_ipt_signoff_2), so their buffers go to the channel end as well.
   foreach bterm [$block getBTerms] {
     if {[string match pt_*_data* [$bterm getName]]} {
       continue
@@ -77,6 +81,16 @@ namespace eval fp {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
     if {[$bterm getIoType] eq "OUTPUT"} {
       set driver [[$bterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
+        replace_cell [$inst getName] BUFx12f_ASAP7_75t_$flavour
+        incr upsized
+      }
+      [$bterm getNet] setDoNotTouch 1
+      continue
     } elseif {[$bterm getIoType] eq "INPUT" && $pin_y > $die_height / 2.0} {
       set sinks [loads [$bterm getNet]]
       set driver [expr {[llength $sinks] == 1 ? [lindex $sinks 0] : "NULL"}]
@@ -106,5 +120,6 @@ namespace eval fp {
     $inst setLocation [expr {round(($best_x - $width / 2.0) * $dbu)}] [expr {round($y * $dbu)}]
     incr moved
   }
-  puts "channels: $moved port buffers moved to the channel ends"
+  puts "channels: $upsized output buffers sized to x12 in the band, their pin wires left to the router"
+  puts "channels: $moved input buffers moved to the channel ends"
 }

@@ -3,7 +3,8 @@
 # results folder of the routed top. 'do-6_report do-gds' of the same variant then extract,
 # report and stream the result. Only the nets whose pins changed or moved lose their wires;
 # should the router stop all the same, every signal wire is routed again along the global
-# routes and the log says so. ECO_DRY=1 stops after the repairs, with the estimated slacks.
+# routes and the log says so. ECO_DRY=1 stops after the repairs, with the estimated slacks, and
+# ECO_DRY=edits before them.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -70,6 +71,26 @@ proc connections {block} {
   return $pins
 }
 
+# A name as reports print it, with its brackets escaped for a lookup
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The instance pin of a name as reports print it: the database escapes bus brackets in
+# instance names (u_pass_through.pt_out_data\[391\]$_DFF_P_).
+proc find_iterm {block name} {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [escaped [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
 proc term_location {term dbu} {
   if {[string match *dbBTerm* $term]} {
     set box [$term getBBox]
@@ -79,9 +100,15 @@ proc term_location {term dbu} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# The nearest point to (x, y) that lies at least 1.5 um outside every macro
+# The nearest point to (x, y) inside the core that lies at least 1.5 um outside every macro.
+# A move out of the core is never taken: the banks stand on the die's edges.
 proc off_macros {x y block} {
   set dbu [$block getDbUnitsPerMicron]
+  set core_box [$block getCoreArea]
+  set cx0 [expr {[$core_box xMin] / double($dbu) + 1.0}]
+  set cy0 [expr {[$core_box yMin] / double($dbu) + 1.0}]
+  set cx1 [expr {[$core_box xMax] / double($dbu) - 1.0}]
+  set cy1 [expr {[$core_box yMax] / double($dbu) - 1.0}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -92,13 +119,101 @@ proc off_macros {x y block} {
     set x1 [expr {[$box xMax] / double($dbu) + 1.5}]
     set y1 [expr {[$box yMax] / double($dbu) + 1.5}]
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set best [lindex [lsort -real -index 0 [list \
-        [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]] 0]
+      set best {}
+      foreach move [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]] {
+        lassign $move distance mx my
+        if {$mx < $cx0 || $mx > $cx1 || $my < $cy0 || $my > $cy1} {
+          continue
+        }
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best $move
+        }
+      }
+      if {$best eq {}} {
+        error "ECO: no place off the macros near ($x, $y)"
+      }
       return [off_macros [lindex $best 1] [lindex $best 2] $block]
     }
   }
   return [list $x $y]
+}
+
+# The first point at least 1.5 um past every macro, going from a pin on the die's edge
+# straight towards the core's middle
+proc inward_point {x y block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set edges [list [list $y 0 1] [list [expr {$height - $y}] 0 -1] [list $x 1 0] [list [expr {$width - $x}] -1 0]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> dx dy
+  set x [expr {$x + $dx * 1.5}]
+  set y [expr {$y + $dy * 1.5}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] / double($dbu) - 1.5}]
+      set y0 [expr {[$box yMin] / double($dbu) - 1.5}]
+      set x1 [expr {[$box xMax] / double($dbu) + 1.5}]
+      set y1 [expr {[$box yMax] / double($dbu) + 1.5}]
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        if {$dy > 0} { set y [expr {$y1 + 0.1}] }
+        if {$dy < 0} { set y [expr {$y0 - 0.1}] }
+        if {$dx > 0} { set x [expr {$x1 + 0.1}] }
+        if {$dx < 0} { set x [expr {$x0 - 0.1}] }
+        set moved 1
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Points spaced evenly along the L-shaped path from (dx, dy) to (lx, ly), one every
+# spacing um, each moved off the macros; of the two L shapes, the one whose points move least.
+# The points run from the far end back to the driver.
+proc line_points {dx dy lx ly spacing block} {
+  set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  if {$count < 1} {
+    return {}
+  }
+  set paths {}
+  foreach first {x y} {
+    set points {}
+    set moved 0.0
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set along [expr {$length * $k / ($count + 1.0)}]
+      set leg [expr {$first eq "x" ? abs($lx - $dx) : abs($ly - $dy)}]
+      if {$first eq "x"} {
+        if {$along <= $leg} {
+          set px [expr {$dx + ($lx > $dx ? $along : -$along)}]
+          set py $dy
+        } else {
+          set px $lx
+          set py [expr {$dy + ($ly > $dy ? 1 : -1) * ($along - $leg)}]
+        }
+      } else {
+        if {$along <= $leg} {
+          set px $dx
+          set py [expr {$dy + ($ly > $dy ? $along : -$along)}]
+        } else {
+          set px [expr {$dx + ($lx > $dx ? 1 : -1) * ($along - $leg)}]
+          set py $ly
+        }
+      }
+      lassign [off_macros $px $py $block] qx qy
+      set moved [expr {$moved + abs($qx - $px) + abs($qy - $py)}]
+      lappend points [list $qx $qy]
+    }
+    lappend paths [list $moved $points]
+  }
+  return [lindex [lsort -real -index 0 $paths] 0 1]
 }
 
 set block [ord::get_db_block]
@@ -134,25 +249,98 @@ eco_clock::balance_port_branches 40.0
 read_parasitics $spef
 
 # Long nets
-# Each pin over the slew limit at SS gets a BUFx8 in the middle of its feed, off the macros.
+# Each instance input over the slew limit at SS gets a BUFx8 in the middle of its feed, off the
+# macros. Output and scan ports over it (19 pins in run bled_ipt_onepass_1, all along the south
+# edge: x2 and x3 port buffers in a channel driving 40 to 70 um over a bank to their pins, and
+# scan outputs fed from up to 280 um away) get a driver of at least x12 and, where the port lies
+# more than port_spacing um from it, BUFx8 line buffers along the way, off the macros.
 set line_cell BUFx8_ASAP7_75t_L
+set port_spacing 70.0
 set lines 0
+set upsize {}
+set moved {}
 foreach name [slew_violators slow] {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
-    puts "ECO: slew violator $name is not an instance input with a driver, left"
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL"} {
+      puts "ECO: slew violator $name is not an output port with a driver, left"
+      continue
+    }
+    # The flow leaves the output wires to the router (channels.tcl); here they take buffers.
+    $net setDoNotTouch 0
+    set driver_inst [$driver getInst]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [[$driver_inst getMaster] getName] -> size flavour] \
+        && $size < 12} {
+      dict set upsize [$driver_inst getName] BUFx12f_ASAP7_75t_$flavour
+    }
+    lassign [term_location $driver $dbu] x0 y0
+    lassign [term_location $bterm $dbu] x1 y1
+    # A port buffer near its pin whose wire still misses went round the crowded pin wires
+    # (140 to 240 um routed for 40 to 60 um apart in run bled_ipt_onepass_1): it moves inward
+    # from the pin, past the bank, onto the pin's own track.
+    if {[dict exists $upsize [$driver_inst getName]] || [string match BUFx* [[$driver_inst getMaster] getName]]} {
+      if {abs($x1 - $x0) + abs($y1 - $y0) < $port_spacing} {
+        lassign [inward_point $x1 $y1 $block] x0 y0
+        set width [[$driver_inst getMaster] getWidth]
+        $driver_inst setLocation [expr {round($x0 * $dbu - $width / 2.0)}] [expr {round($y0 * $dbu)}]
+        dict set moved [$driver_inst getName] 1
+      }
+    }
+    # Each buffer goes in ahead of the port alone, from the driver's end, so that the driver's
+    # other loads keep their wire (a scan output may come straight from a register's output).
+    # A driver moved inward climbs over the bank alone.
+    set points {}
+    if {![dict exists $moved [$driver_inst getName]]} {
+      set points [lreverse [line_points $x0 $y0 $x1 $y1 $port_spacing $block]]
+    }
+    foreach point $points {
+      insert_buffer -buffer_cell $line_cell -load_pins [get_ports $name] -location $point \
+        -buffer_name eco_line
+      incr lines
+    }
+    puts "ECO: port $name, driver [$driver_inst getName],\
+      [format %.0f [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] um, line buffers at $points"
+    continue
+  }
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+    puts "ECO: slew violator $name is not an instance input, left"
     continue
   }
   set net [$iterm getNet]
-  lassign [term_location [$net getFirstOutput] $dbu] x0 y0
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    # Fed by an input port
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      }
+    }
+  }
+  if {$driver eq "NULL"} {
+    puts "ECO: slew violator $name has no driver, left"
+    continue
+  }
+  lassign [term_location $driver $dbu] x0 y0
   lassign [term_location $iterm $dbu] x1 y1
   lassign [off_macros [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $block] x y
-  insert_buffer -buffer_cell $line_cell -net [$net getName] -load_pins [get_pins $name] \
+  insert_buffer -buffer_cell $line_cell -load_pins [get_pins [escaped $name]] \
     -location [list $x $y] -buffer_name eco_line
   incr lines
 }
-puts "ECO: $lines line buffers"
+# The port drivers are sized once every buffer stands: a resize ahead of insert_buffer left
+# the routed parasitics inconsistent (EST-0104).
+dict for {name master} $upsize {
+  replace_cell $name $master
+}
+puts "ECO: $lines line buffers, [dict size $upsize] port drivers upsized, [dict size $moved] moved inward"
 timing_summary edits
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "edits"} {
+  puts "ECO: dry run, stopped after the edits"
+  exit 0
+}
 
 # Setup and hold
 # Incremental routing of the changed nets moved setup and hold by under 1 ps in the fourth
@@ -174,7 +362,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+       || [dict exists $moved $name] } {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
