@@ -40,8 +40,11 @@ namespace eval fp {
   # Pass-through repeaters
   # Each bit runs about 400 um from stage 1 to stage 2. A repeater in each of the three
   # channels, at the height of its stage 1 register, splits the run into spans of one bank
-  # column, and keeps the resizer from dropping buffers over the banks.
-  set repeater BUFx4_ASAP7_75t_L
+  # column, and keeps the resizer from dropping buffers over the banks. Each repeater drives
+  # a span of about 100 um across a bank: as BUFx4 they took 130 to 230 ps each on global-route
+  # parasitics and the run missed setup by 85 ps at SS (run bled_ipt_onepass_3), so they are
+  # BUFx12f.
+  set repeater BUFx12f_ASAP7_75t_L
   set count 0
   foreach inst $stage1_registers {
     set net [[lindex [register_chain $inst] 1] getName]

@@ -129,7 +129,11 @@ namespace eval eco_clock {
   # Input ports have 0 ps of hold budget from the mean, so an input register clocked late needs
   # hold buffers on its bits (run 11 carried about 5,800, most on the pass-through stage 1
   # inputs). Input registers are therefore held early, output registers near the mean, and the
-  # rest within the general bounds.
+  # rest within the general bounds. The pass-through stage 2 registers capture the run of about
+  # 980 ps across the die from stage 1, which the clock's 5% derates on two far-apart branches
+  # of a 600 ps tree cost about 40 ps more (-84.6 ps at SS on global-route parasitics, run
+  # bled_ipt_onepass_3), and drive their pins within about 150 ps of the 550 ps that the
+  # output budget leaves: they are clocked 5 to 35 ps after the mean.
   proc register_bounds {general} {
     variable block
     set skipped {clk mgmt_clk rst_n mgmt_rst_n test_mode scan_en scan_in scan_out}
@@ -144,6 +148,8 @@ namespace eval eco_clock {
       }
       if { [$bterm getIoType] eq "INPUT" } {
         set limits {-50.0 -10.0}
+      } elseif { [string match pt_out_data* [$bterm getName]] } {
+        set limits {5.0 35.0}
       } else {
         set limits {-30.0 30.0}
       }
