@@ -33,7 +33,7 @@ TOP_ROUTE_ORFS = $(call top_orfs,$(BANK_VIEWS),$(TOP_ROUTE_THREADS))
 .NOTPARALLEL:
 
 
-.PHONY: cells views place-views synth synth-ci floorplan place cts grt route flow-final route-eco route-eco2 route-eco2-pass eco eco2 eco3 eco4 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture pin-density drop-maps congestion-picture congestion check ci clean
+.PHONY: cells views place-views synth synth-ci floorplan place cts grt route flow-final route-eco route-eco2 route-eco2-pass eco eco2 eco3 eco4 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture grt-report pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -307,6 +307,10 @@ audit:
 report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 		PICTURE_SHAPES=$(TOP)/placed_shapes.txt
+
+# Timing on global-route parasitics, for judging a change before detailed routing (grt_report.tcl)
+grt-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/grt_report.tcl RUN_LOG_NAME_STEM=grt_report
 
 picture: report
 	$(PYTHON_EXE) $(CURDIR)/picture.py $(TOP)/placed_shapes.txt $(PROJECT)/runs/bled_ipt_place.png 1260

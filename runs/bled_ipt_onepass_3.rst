@@ -1,0 +1,80 @@
+Top one-pass flow, trials 3 and 4: port wires and the run across the die on global-route parasitics
+====================================================================================================
+
+Both trials build the top from synthesis in a work folder of their own at 8 threads, placed on
+the early bank views of commit 10b99ea's clean build and with their clock tree and global route
+on the views of the one-round bank of run ``ipt_bank_eco_7``. Their slacks before detailed
+routing are read with ``flow/bled_ipt/grt_report.tcl`` (``make -C flow/bled_ipt grt-report``):
+the global-routed database is routed globally again with the stage's settings and estimated from
+those routes, and the SDC is read after the estimate. These are readings for judging a change
+before detailed routing, not sign-off figures.
+
+The same reading of the second trial (``bled_ipt_onepass_2``, commit d71b5b1, output buffers at
+the channel ends, BUFx4 pass-through repeaters) gave setup -42.8 ps at SS on the pass-through
+stage 2 inputs, hold +6.0 ps at FF, and 41 pins over the slew limit at SS (26 pass-through
+repeaters, 8 resizer buffers, 5 stage 2 inputs, ``scan_out[32]`` and ``[33]``). It was read with
+the analysis script that ``grt_report.tcl`` was made from, on the same database.
+
+Trial 3: output buffers in the band
+-----------------------------------
+
+Commit b70f2c1 (``bled_ipt_onepass_3``). Each output's port buffer stays in the band, where the
+global placer put it near its pin, as a BUFx12f, and its wire to the pin is left to the router
+(``channels.tcl``: 197 output buffers). In the first trial the buffers stood at the channel ends
+and their wires ran round the crowded pin wires: 144 to 242 um routed for 40 to 60 um apart
+(``lk1_rsp_data[43]``: 153 um on M7, 38 um on M3, 22 um on M6), with up to 530 ps of slew at SS
+after detailed routing.
+
+.. code-block:: text
+
+   channels: 197 output buffers sized to x12 in the band, their pin wires left to the router
+   [INFO RSZ-0032] Inserted 4494 hold buffers.                     (after the tree)
+   [INFO RSZ-0034] Found 545 slew violations.                      (global route; 750 in trial 2)
+   GRT slow: setup WNS -84.6 ps TNS -371.3 ps, hold WNS 16.7 ps TNS 0.0 ps
+   GRT fast: setup WNS 200.6 ps TNS 0.0 ps, hold WNS 6.6 ps TNS 0.0 ps
+   GRT pass-through stage 1 clock: 576 registers, 582.5 to 619.0 ps, mean 601.7 ps
+   GRT pass-through stage 2 clock: 576 registers, 600.7 to 849.8 ps, mean 615.7 ps
+
+On these parasitics ``lk1_rsp_data[43]`` leaves its BUFx12f with 29 ps and reaches its pin with
+70 ps of slew, +414.7 ps of setup slack. No lookup or update output is over the slew limit; the
+37 pins that are, at SS, are 19 pass-through repeaters, 12 stage 2 inputs, ``scan_out[32]``,
+``[33]``, ``[0]`` and ``[1]``, a clock leaf split and a resizer buffer.
+
+The worst setup path is the run across the die, ``u_pass_through.stage1[76]`` to
+``pt_out_data[76]``, at -84.6 ps: 983 ps of data, of which the three BUFx4 repeaters in the
+channels take 133, 149 and 230 ps, each driving a span of about 100 um across a bank, and the
+capture clock 61 ps earlier than the launch with the clock's 5% derates on two far-apart branches
+of a 600 ps tree. Trial 3 was stopped early in detailed routing to make room for trial 4.
+
+Trial 4: pass-through repeaters and stage 2 clocked late
+--------------------------------------------------------
+
+Commit 17823f2 (``bled_ipt_onepass_4``): the pass-through repeaters are BUFx12f, and the branch
+balance holds the stage 2 registers 5 to 35 ps after the register mean.
+
+Post-route ECO, dry runs
+------------------------
+
+``route_eco.tcl`` of commit b70f2c1 and later handles output ports over the slew limit, which
+the first trial's pass left (19 pins at SS): their drivers become BUFx12f, a driver nearer its
+pin than 70 um moves inward from the pin past the bank onto the band's edge, and a farther one
+gets BUFx8 line buffers every 70 um ahead of the port alone. Run with ``ECO_DRY=edits`` on the
+first trial's routed top, it moved 15 drivers, put 39 line buffers in (three scan outputs fed
+from 250 to 304 um, and the input of a stage 2 register fed from a port), and left 4 port pins
+over the limit at SS on the parasitics read before the edits; the moved drivers' wires are only
+judged once routed again, which this dry run does not do. A version that also line-buffered the
+moved drivers' climbs put those buffers back into a channel and was dropped.
+
+Trial 5, not kept: leaf buffers of wide gated branches balanced on their own
+--------------------------------------------------------------------------------
+
+After the tree of trial 4 the balance left seven of lookup port 0's entry gates with their 83
+registers each spread over up to 133 ps (-58.3 to +79.5 ps of the register mean at worst), since
+the inner nets' fan-out gives some of a gate's registers a buffer level more than others, and a
+gate moves its whole branch. A change to ``clock_balance.tcl`` made each leaf buffer under such a
+gate a branch of its own, and was run on trial 4's placement (``make cts`` only, run
+``bled_ipt_onepass_5``). It made the spread worse: the worst register stood 118.7 ps from the
+mean (79.5 ps in trial 4) and 165 branches stayed outside their bounds (16), because the late
+leaves are single-register splits whose parent net runs far, so that feeding one a level higher
+made it later (``clk_leaf_split_76``: +49.4 ps, then +95.8 ps, undone). The change was dropped
+before commit; the spread inside the gated branches stays open.
