@@ -37,8 +37,10 @@ top: bank
 # Full sign-off of both levels from a clean checkout, with the project's own checks: scan
 # shift through every chain, clock insertion and skew at every corner, flat timing across the
 # hierarchy, the four-state reset simulation and the reorder-buffer sweep.
-# The top is placed on the bank's early views while the bank is routed, and the bank's sign-off
-# runs beside the top's clock tree, so that at most 15 threads run at once. Each stage's wall
+# The top is placed on one thread on the bank's early views while the bank is routed on 14,
+# and the bank's sign-off runs beside the top's clock tree, so that at most 15 threads run at
+# once. The bank on 6 threads took 130 minutes beside the top's placement on 8, which was done
+# after 13, and was the longest stage of the first clean build. Each stage's wall
 # time goes to build/schedule.csv and its output to build/logs. A build stage that fails stops
 # the run; every check runs even when an earlier one fails, and the target fails if any did.
 STAGE = scripts/stage.sh
@@ -46,8 +48,8 @@ STAGE = scripts/stage.sh
 signoff:
 	@mkdir -p build/logs && rm -f build/schedule.csv
 	@$(STAGE) bank-clock-tree 6 $(MAKE) -C flow bank-early-views NUM_CORES=6
-	@$(STAGE) bank 6 $(MAKE) -C flow bank NUM_CORES=6 & bank=$$!; \
-	$(STAGE) top-place 8 $(MAKE) -C flow/bled_ipt place TOP_THREADS=8; top=$$?; \
+	@$(STAGE) bank 14 $(MAKE) -C flow bank NUM_CORES=14 & bank=$$!; \
+	$(STAGE) top-place 1 $(MAKE) -C flow/bled_ipt place TOP_THREADS=1; top=$$?; \
 	wait $$bank && test $$top -eq 0
 	@$(STAGE) bank-signoff 6 $(SIGNOFF) run signoff/ipt_bank.toml -j 6 & bank=$$!; \
 	$(STAGE) top-clock-tree 8 $(MAKE) -C flow/bled_ipt grt TOP_THREADS=8; top=$$?; \

@@ -464,7 +464,9 @@ Banks route on M1 to M5 and the top on M1 to M7 (Edges and layers). Track counts
   tracks a wire, 122 um of the 170 um that the two banks offer.
 
 The pass-through runs about 377 um from the west stage to the east stage, with a repeater in
-each of the three channels, so no segment is longer than about 107 um.
+each of the three channels, so no segment is longer than about 107 um. The repeaters are
+BUFx12f: as BUFx4 each took 130 to 230 ps on global-route parasitics, and the run missed setup by
+85 ps at SS (run ``bled_ipt_onepass_3``).
 
 Clocks, resets and test
 -----------------------
@@ -517,7 +519,10 @@ own, and every branch (its clock gate, or else its leaf buffer) then moves towar
 bounds from the register mean at SS, by a delay buffer or one level up the tree. Input port
 registers are held 50 to 10 ps early, because an input has 0 ps of hold from the mean and the 5%
 late derate of its capture clock costs about 18 ps at FF. Output port registers stay within
-30 ps and the rest within 40 ps. In the first trial this brought the registers from -88 to
+30 ps and the rest within 40 ps, except the pass-through stage 2 registers, which are held 5 to
+35 ps late: they capture the run of about 980 ps across the die, on which the clock's derates on
+two far-apart branches cost about 40 ps, and they stand within 25 um of their pins, whose
+budget leaves them 550 ps before uncertainty. In the first trial this brought the registers from -88 to
 +137 ps of the mean (run 11's tree) to within 78 ps and the hold buffers from 5,818 to 4,017,
 but the routed tree moved the branches by up to about 100 ps from the placement estimates that
 the balance had used (run ``bled_ipt_onepass_1``).
@@ -762,41 +767,46 @@ has changed.
 
 .. list-table:: Build schedule, threads at once at most 15
    :header-rows: 1
-   :widths: 30 40 10 20
+   :widths: 6 40 12 42
 
    * - Step
      - Stages
      - Threads
-     - Estimate
+     - Wall time
    * - 1
      - Bank to its clock tree, early views
      - 6
-     - 10 min
+     - 11 min in the first clean build
    * - 2
-     - Bank to its views and checks, beside the top's synthesis and placement (8)
-     - 6 + 8
-     - 95 min
+     - Bank to its views and checks, beside the top's synthesis and placement
+     - 14 + 1
+     - the bank took 130 min on 6 threads beside the top's placement on 8, which took 13 min
+       (first clean build); on 14 threads about 75 min, estimated from the bank's route
+       (59 min) and ECO (about 60 min) on 6
    * - 3
-     - Bank sign-off, beside the top's clock tree and global route (8)
+     - Bank sign-off, beside the top's clock tree and global route
      - 6 + 8
-     - 45 min
+     - top clock tree and global route 33 min (trial ``bled_ipt_onepass_4``)
    * - 4
      - Top detailed route
      - 14
-     - 55 min
+     - about 55 min, scaled from 85 min on 8 threads
    * - 5
      - Top finish, then its ECO (14) and views
      - 8, 14
-     - 50 min
+     - about 60 min, from the trials on 8 threads
    * - 6
      - Top sign-off (9) beside our own checks (6)
      - 9 + 6
-     - 45 min
+     - about 45 min
 
-The estimates come from the stage times of the trials (runs ``ipt_bank_eco_7`` and
-``bled_ipt_onepass_1``, the top's routing scaled from 8 to 14 threads) and add up to about
-5 hours. No clean build has run yet, and ``build/schedule.csv`` records each stage's wall time
-when one does.
+The first clean build (commit 10b99ea, ``build/schedule.csv`` of that run) measured steps 1 and 2
+and the bank's sign-off, and was stopped at the top's clock-tree stage, which had begun with a
+second synthesis of the top: ``bank-views`` had written the early views again at the end of the
+bank stage, and the flow redoes the top's synthesis whenever a view is newer than its result. The
+early views are now written again only when the content of what they are made from changes. With
+the bank on 14 threads the steps add up to about 4.8 hours, an estimate until a clean build
+measures them.
 
 Size estimate
 -------------

@@ -119,13 +119,24 @@ bank-views: bank-final bank-early-views
 # Early views from the bank's clock tree on placement estimates, one corner a session, for the
 # top's synthesis and placement while the bank is routed. The abstract is already the finished
 # bank's: the pins come from pins.txt and every routing layer is blocked whole.
+# They are written again only when the content of what they are made from has changed: the
+# top's synthesis is redone whenever a view is newer than its result, and in the first clean
+# build bank-views wrote them again at the end of the bank stage, so that the top's clock-tree
+# stage began with a second synthesis and placement of the top.
 BANK_EARLY_VIEWS := $(BANK)/views_early
+BANK_EARLY_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc $(CURDIR)/ipt_bank/views.tcl \
+	$(PROJECT)/constraints/ipt_bank.sdc
 
 bank-early-views: bank-cts
-	mkdir -p $(BANK_EARLY_VIEWS)
-	$(foreach corner,slow fast typical,$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=$(corner) \
-		SIGNOFF_MODE=views VIEWS_DIR=$(BANK_EARLY_VIEWS) VIEWS_DESIGN=4_cts.odb VIEWS_ESTIMATE=1 \
-		RUN_LOG_NAME_STEM=4_views_$(corner) &&) true
+	@if [ -f $(BANK_EARLY_VIEWS)/inputs.md5 ] && md5sum $(BANK_EARLY_INPUTS) | cmp -s - $(BANK_EARLY_VIEWS)/inputs.md5; then \
+		echo "bank-early-views: inputs unchanged since they were written, kept"; \
+	else \
+		rm -f $(BANK_EARLY_VIEWS)/inputs.md5 && mkdir -p $(BANK_EARLY_VIEWS) && \
+		$(foreach corner,slow fast typical,$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/ipt_bank/views.tcl CORNERS=$(corner) \
+			SIGNOFF_MODE=views VIEWS_DIR=$(BANK_EARLY_VIEWS) VIEWS_DESIGN=4_cts.odb VIEWS_ESTIMATE=1 \
+			RUN_LOG_NAME_STEM=4_views_$(corner) &&) \
+		md5sum $(BANK_EARLY_INPUTS) >$(BANK_EARLY_VIEWS)/inputs.md5; \
+	fi
 
 # Scan shift through every chain of the final netlist, and once through a broken chain
 bank-scan:
