@@ -319,7 +319,9 @@ run that decides each case until its result is recorded.
        from the clock tree on reads the finished bank's views. Release 1.0 is made only from a
        clean build.
      - ``make signoff`` from a clean clone, its schedule in ``build/schedule.csv``.
-     - Open: the first one-pass trial of the top (``bled_ipt_onepass_1``) did not close
+     - Open: the bank closes from a clean build (``ipt_bank_clean_1``, SIGNOFF PASS); the first
+       one-pass trial of the top (``bled_ipt_onepass_1``) did not close, and the fourth reads
+       setup -0.3 ps at SS on global-route parasitics (``bled_ipt_onepass_4``), not yet signed off
    * - T14
      - The top's ECO rounds name their edits by instance (round 4's clock delay ahead of
        ``u_update.u_port_gate.u_icg``) and react to one layout each; on a new layout they may do
@@ -353,5 +355,19 @@ run that decides each case until its result is recorded.
        placed while the bank routes, the bank's sign-off runs beside the top's clock tree, and
        the top's routing and ECO run alone on 14 threads; at most 15 threads run at once.
      - The stage times of a clean ``make signoff`` (``build/schedule.csv``).
-     - Open: estimated at about 4.8 hours from the stage times measured so far; no clean run yet
-
+     - Open: the first clean build (commit 10b99ea) signed off the bank in one pass
+       (``ipt_bank_clean_1``) and measured the bank at 130 min on 6 threads, the longest stage;
+       with the bank on 14 threads about 4.8 hours is estimated, not yet measured in one run
+   * - T17
+     - The one-pass top's output ports and pass-through run missed after routing: output buffers
+       at the channel ends reached their pins around the crowded pin wires (up to 530 ps of
+       slew at SS, run ``bled_ipt_onepass_1``), and the run across the die missed setup by
+       85 ps at SS on global-route parasitics behind three BUFx4 repeaters (run
+       ``bled_ipt_onepass_3``).
+     - high
+     - Output buffers stay in the band near their pins as BUFx12f with their pin wires left to
+       the router; the post-route ECO sizes, moves inward or line-buffers a port still over the
+       limit; the pass-through repeaters are BUFx12f and stage 2 is clocked 5 to 35 ps late.
+     - ``make -C flow/bled_ipt grt-report``, then the routed trial and sign-off.
+     - Partly fixed: setup -0.3 ps at SS, hold +6.8 ps at FF and no lookup or update output
+       over the slew limit at global route (``bled_ipt_onepass_4``); not yet routed to sign-off

@@ -9,7 +9,10 @@ bus crosses the block in two flop stages. The block is built on ASAP7 with the y
 cell list at 1.0 GHz.
 
 **Status: the layout of record passes sign-off at both levels, but the design is not yet signed
-off from a clean build.** No `make signoff` from a clean checkout has made this layout: the top
+off from a clean build.** The first `make signoff` from a clean clone (commit 10b99ea,
+`runs/clean_build_1.rst`) signed the bank off in one pass (run `ipt_bank_clean_1`, SIGNOFF PASS:
+setup +12.6 ps at SS, hold +6.2 ps at FF) and was stopped at the top's clock-tree stage, whose
+top the later commits change. No `make signoff` from a clean checkout has made the top: the top
 of record was placed on the views of an earlier bank and closed by four ECO rounds, each a
 reaction to the last one's result. The bank of record, rebuilt with its pins fixed and taken
 through two rounds of its post-route ECO, gives SIGNOFF PASS (run `ipt_bank_signoff_7`, commit
@@ -42,7 +45,14 @@ with +240 to +370 ps of slack and cut the hold buffers after the tree from 5,818
 routed to setup -82.7 ps at SS before its ECO, for two causes named in the run record. A
 second trial with both fixed reached global route and was not routed; the slacks first recorded
 for it at global route were read without wire parasitics and are void (run record), and the
-clock balance on placement estimates did not hold the input registers early.
+clock balance on placement estimates did not hold the input registers early. Read again on
+global-route parasitics (`make -C flow/bled_ipt grt-report`), it missed setup by 42.8 ps at SS on
+the run across the die. The third and fourth trials (`runs/bled_ipt_onepass_3.rst`) leave each
+output buffer in the band near its pin as a BUFx12f, make the pass-through repeaters BUFx12f and
+clock the pass-through stage 2 registers 5 to 35 ps late: at global route the fourth reads setup
+-0.3 ps at SS and hold +6.8 ps at FF (run `bled_ipt_onepass_4`, commit 17823f2), with no lookup or
+update output over the slew limit. It is being routed; no top of the one-pass flow has been routed
+to sign-off.
 
 ![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
@@ -69,8 +79,8 @@ timing and power are estimates.
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
 | Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | aaccdea, `make -C flow/bled_ipt scan scan-broken` after run `bled_ipt_eco_4` |
-| Bank setup at 1.0 GHz, SS | WNS 0 | +1.2 ps (sign-off, after two rounds of the post-route ECO) | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
-| Bank hold, FF | WNS 0 | +9.1 ps (sign-off) | 648cd44, run `ipt_bank_signoff_7` |
+| Bank setup at 1.0 GHz, SS | WNS 0 | +12.6 ps (sign-off of the clean build, one-round ECO); +1.2 ps in the layout of record after two rounds | 10b99ea, run `ipt_bank_clean_1`; 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
+| Bank hold, FF | WNS 0 | +6.2 ps (sign-off of the clean build); +9.1 ps in the layout of record | 10b99ea, run `ipt_bank_clean_1`; 648cd44, run `ipt_bank_signoff_7` |
 | Bank clock skew and mean insertion, SS / TT / FF | | 37.1 / 28.4 / 24.0 ps, 247 / 188 / 155 ps at the registers | 648cd44, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
 | Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
 | Top setup at 1.0 GHz, SS | WNS 0 | +2.2 ps (sign-off, banks by their views), on `upd_cmd_data` into `u_update.port_key`; -17.2 ps and 4 endpoints after the third ECO round, -51.2 ps and 77 after the first, -74.6 ps and 363 after run 11; TT +86.2 ps, FF +131.1 ps | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8` |
@@ -83,7 +93,7 @@ timing and power are estimates.
 | Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.79% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_8`), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
 | Power, workload at TT | | bank 38.1 mW on its own workload; top 203.4 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
 | Flat timing across the levels | WNS 0 | setup +0.5 / +78.6 / +120.8 ps at SS / TT / FF in func (bank boundary +3.3 ps), hold +21.9 / +18.3 / +6.0 ps; shift met; met in both modes at every corner (-20.3 ps at SS after the third ECO round) | aaccdea, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks (`bled_ipt_signoff_7`, on the same layout, failed slack and electrical only for their pending rows, removed since) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks, from a clean build (`ipt_bank_clean_1`, commit 10b99ea) and on the bank of record; top SIGNOFF PASS, 30 checks, on the layout of record only (`bled_ipt_signoff_7`, on the same layout, failed slack and electrical only for their pending rows, removed since) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
 
 The bank figures come from the committed flow (commit 648cd44), which keeps the RTL's registers
 through synthesis and ends with two rounds of the post-route ECO. The top was placed, its tree
@@ -98,9 +108,10 @@ Release 1.0 has not been made. It is to be made from one `make signoff` of a cle
 empty build folder that gives SIGNOFF PASS at both levels with every own check passing. The old
 flow took about 13.3 hours for that (the bank's two ECO rounds and the top's four, three of which
 routed every wire again), longer than the machine runs without a stop. The one-pass flow is
-estimated at about 5 hours (doc/plan.rst, Build and run time), with the bank and the top side by
-side and at most 15 threads at once, but it has not yet closed the top (see Status), and no clean
-build has run. The hand-off package of the layout of record was built by the old flow's
+estimated at about 4.8 hours (doc/plan.rst, Build and run time), with the bank on 14 threads
+beside the top's placement and at most 15 threads at once, but it has not yet closed the top (see
+Status). The first clean build (commit 10b99ea) signed off the bank and measured the schedule to
+the top's clock tree (`runs/clean_build_1.rst`). The hand-off package of the layout of record was built by the old flow's
 `make handoff` (manifest in `runs/handoff_MANIFEST.txt`); `make handoff` now packs the one-pass
 flow's result.
 
@@ -121,6 +132,7 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make bank-place`, `make bank` | Bank to placement, or to GDS, views and scan shift |
 | `make -C flow bank-eco` | Post-route repair of the bank in one round, routing only the nets it changes (run `ipt_bank_eco_7`); `make bank` takes its result. The bank of record came from two earlier rounds that routed every wire again (runs `ipt_bank_eco_5` and `ipt_bank_eco_6`) |
 | `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
+| `make -C flow/bled_ipt grt-report` | Timing, slew and the pass-through stages' clock arrivals of the global-routed top on global-route parasitics, for judging a change before detailed routing |
 | `make -C flow/bled_ipt route-eco route-eco2` | The top's one post-route ECO, routed incrementally, and a second pass only when the first leaves a miss; `make top` takes the last pass |
 | `make -C flow/bled_ipt eco eco2 eco3 eco4` | The four post-route ECO rounds that closed the layout of record from run 11 (runs `bled_ipt_eco_1` to `bled_ipt_eco_4`), kept as its record and no longer part of the build |
 | `make -C flow top-scan-isolation top-scan-isolation-broken` | Proof behind func's false path from the scan inputs, and its broken copy, which must fail |
