@@ -52,6 +52,50 @@ Trial 4: pass-through repeaters and stage 2 clocked late
 Commit 17823f2 (``bled_ipt_onepass_4``): the pass-through repeaters are BUFx12f, and the branch
 balance holds the stage 2 registers 5 to 35 ps after the register mean.
 
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 4358 hold buffers.                     (after the tree)
+   ECO clock: register mean 560.1 ps, balanced registers at most 79.5 ps from it
+   [INFO RSZ-0034] Found 506 slew violations.                      (global route)
+   GRT slow: setup WNS -0.3 ps TNS -0.3 ps, hold WNS 18.5 ps TNS 0.0 ps
+   GRT fast: setup WNS 222.6 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+   GRT register mean: 554.6 ps at SS
+   GRT pass-through stage 1 clock: 576 registers, 571.2 to 611.9 ps, mean 586.9 ps
+   GRT pass-through stage 2 clock: 576 registers, 624.0 to 716.4 ps, mean 633.1 ps
+
+.. list-table:: Global-route readings (``grt_report.tcl``), SS setup and FF hold in ``func``
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Trial 2
+     - Trial 3
+     - Trial 4
+   * - Setup WNS at SS
+     - -42.8 ps
+     - -84.6 ps
+     - -0.3 ps
+   * - Hold WNS at FF
+     - +6.0 ps
+     - +6.6 ps
+     - +6.8 ps
+   * - Pins over the slew limit at SS
+     - 41
+     - 37
+     - 60
+   * - Lookup and update outputs among them
+     - 0
+     - 0
+     - 0
+
+The worst setup endpoint moved from the pass-through stage 2 to ``u_scheduler0.oldest_bank[6]``
+(-0.3 ps), the only endpoint below 0. Stage 2 now stands 46 ps after stage 1 on average. The 60
+pins over the slew limit are 35 pass-through repeater inputs, 20 stage 2 inputs, four scan
+outputs and a resizer buffer. The first trial's routed top had 46 pins over the limit at SS
+before its ECO; whether the spans across the banks are as slow as this reading says is judged on
+the routed top. The latest registers stand up to 192 ps after
+the mean (lookup port 0's entry bank bits) and four stage 2 registers 162 ps after it.
+
 Post-route ECO, dry runs
 ------------------------
 
