@@ -782,7 +782,8 @@ has changed.
      - 14 + 1
      - the bank took 130 min on 6 threads beside the top's placement on 8, which took 13 min
        (first clean build); on 14 threads about 75 min, estimated from the bank's route
-       (59 min) and ECO (about 60 min) on 6
+       (59 min) and ECO (about 60 min) on 6; the top's placement on 1 thread took 17 min and
+       placed every instance where 8 threads did (``bled_ipt_onepass_6``)
    * - 3
      - Bank sign-off, beside the top's clock tree and global route
      - 6 + 8

@@ -70,5 +70,7 @@ What the run shows for the schedule
 The bank on 6 threads took 130 minutes, of which the top's placement needed 13 beside it, and
 was the longest stage: with the rest estimated from the trials the build would have taken about
 5.6 hours. Commit 4cea98e runs the bank on 14 threads and the top's placement on 1 beside it
-(about 4.8 hours, estimated). Neither the top's stages at 14 threads nor the whole schedule have
+(about 4.8 hours, estimated). The top's placement on 1 thread took 17 minutes and put all 45,819
+instances where it put them on 8 (trial 4's placement, compared instance by instance, run
+``bled_ipt_onepass_6``). Neither the top's stages at 14 threads nor the whole schedule have
 been measured in one run.
