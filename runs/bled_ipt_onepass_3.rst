@@ -109,6 +109,31 @@ over the limit at SS on the parasitics read before the edits; the moved drivers'
 judged once routed again, which this dry run does not do. A version that also line-buffered the
 moved drivers' climbs put those buffers back into a channel and was dropped.
 
+Trial 4, routed
+---------------
+
+Detailed routing of trial 4 took 97 minutes on 8 threads (beside other runs for part of it) and
+ended with 0 violations after 21,201 in the first iteration. The post-route ECO's reading of the
+flow's extraction in ``func``:
+
+.. code-block:: text
+
+   ECO before slow: setup WNS -48.6 ps TNS -1668.9 ps, hold WNS 18.3 ps TNS 0.0 ps, 23 slew violations
+   ECO before fast: setup WNS 228.5 ps TNS 0.0 ps, hold WNS -6.3 ps TNS -10.7 ps, 14 slew violations
+
+No lookup or update output is among the 23 pins over the slew limit at SS: they are 12 scan
+outputs, 7 lookup and update input buffers fed over the bank row by their wires from the pins
+(``input112/A`` 414 ps), 4 pass-through repeater inputs (``pass_repeater_11800/A`` 421 ps) and a
+management register's input. The worst setup endpoints are inside the core, not on the ports or
+the run across the die: ``u_scheduler0.oldest_outside[80]`` at -48.6 ps and lookup port 0's
+``entry_pending`` and ``issued`` registers from -43.9 ps. The hold misses are three scan hops in
+lookup port 0's entries (-6.3 ps at FF).
+
+The first ECO pass stopped at its slew step (RSZ-3017): with the driver of a port-fed wire now
+found, it tried to buffer an input wire that the flow leaves to the router and the resizer may
+not touch. The pass now leaves such a pin as a miss and says so; the input wires over the limit
+need a remedy before routing.
+
 Trial 5, not kept: leaf buffers of wide gated branches balanced on their own
 --------------------------------------------------------------------------------
 

@@ -310,6 +310,11 @@ foreach name [slew_violators slow] {
     continue
   }
   set net [$iterm getNet]
+  if {[$net isDoNotTouch]} {
+    # A lookup or update input's wire over the bank row, which the flow leaves to the router
+    puts "ECO: slew violator $name is on a wire left to the router, left"
+    continue
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     # Fed by an input port
