@@ -22,7 +22,7 @@ Commit b70f2c1 (``bled_ipt_onepass_3``). Each output's port buffer stays in the 
 global placer put it near its pin, as a BUFx12f, and its wire to the pin is left to the router
 (``channels.tcl``: 197 output buffers). In the first trial the buffers stood at the channel ends
 and their wires ran round the crowded pin wires: 144 to 242 um routed for 40 to 60 um apart
-(``lk1_rsp_data[43]``: 153 um on M7, 38 um on M3, 22 um on M6), with up to 530 ps of slew at SS
+(``lk1_rsp_data[43]``: 242 um), with up to 530 ps of slew at SS
 after detailed routing.
 
 .. code-block:: text
@@ -128,6 +128,12 @@ management register's input. The worst setup endpoints are inside the core, not 
 the run across the die: ``u_scheduler0.oldest_outside[80]`` at -48.6 ps and lookup port 0's
 ``entry_pending`` and ``issued`` registers from -43.9 ps. The hold misses are three scan hops in
 lookup port 0's entries (-6.3 ps at FF).
+
+The input wires over the limit climb 136 to 141 um from their pins to their buffers in the band,
+each buffer within 5 um of its pin's x: driven by the SDC's BUFx2, a climb of that length over
+the bank row reaches the 320 ps limit at SS or a little more, and a wider wire or another remedy
+before routing is needed. (A first reading of these wires' layers from the router's wire
+encoding did not follow the layer changes at vias and was dropped.)
 
 The first ECO pass stopped at its slew step (RSZ-3017): with the driver of a port-fed wire now
 found, it tried to buffer an input wire that the flow leaves to the router and the resizer may
