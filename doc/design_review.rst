@@ -369,5 +369,7 @@ run that decides each case until its result is recorded.
        the router; the post-route ECO sizes, moves inward or line-buffers a port still over the
        limit; the pass-through repeaters are BUFx12f and stage 2 is clocked 5 to 35 ps late.
      - ``make -C flow/bled_ipt grt-report``, then the routed trial and sign-off.
-     - Partly fixed: setup -0.3 ps at SS, hold +6.8 ps at FF and no lookup or update output
-       over the slew limit at global route (``bled_ipt_onepass_4``); not yet routed to sign-off
+     - Partly fixed: no lookup or update output and no scan output over the slew limit after
+       routing and one ECO pass, and the run across the die no longer the worst path
+       (``bled_ipt_onepass_4``); open: the input wires from the south pins stand at up to
+       414 ps at SS, and the top missed setup by 33.0 ps and hold by 30.7 ps after the pass

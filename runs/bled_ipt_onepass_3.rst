@@ -140,6 +140,30 @@ found, it tried to buffer an input wire that the flow leaves to the router and t
 not touch. The pass now leaves such a pin as a miss and says so; the input wires over the limit
 need a remedy before routing.
 
+The ECO pass was then run again from the same routed top on 14 threads, as the build schedules
+it, and took 42 minutes: 325 new or resized cells (18 clock delays and 8 leaf splits, 38 line
+buffers for 12 scan outputs, 110 hold buffers, 14 setup buffers, 142 resizes) and 443 nets routed
+incrementally, without DRT-1231.
+
+.. code-block:: text
+
+   ECO repaired slow: setup WNS 15.7 ps TNS 0.0 ps, hold WNS 12.9 ps TNS 0.0 ps, 7 slew violations
+   ECO repaired fast: setup WNS 228.5 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps, 1 slew violations
+   [INFO DRT-0199]   Number of violations = 5764.  ...  287, 11, 0.
+   ECO after slow: setup WNS -33.0 ps TNS -197.2 ps, hold WNS -17.6 ps TNS -182.8 ps, 9 slew violations
+   ECO after fast: setup WNS 226.8 ps TNS 0.0 ps, hold WNS -30.7 ps TNS -558.0 ps, 2 slew violations
+   ECO: 14 misses left
+
+Every scan output and every output port is within the slew limit after the pass; the pins left
+over it at SS are the 8 input wires of the lookup and update buses (up to 414 ps) and one
+pass-through repeater input. As in the first trial, what the repair reached on estimates did not
+survive routing: setup fell from +15.7 to -33.0 ps at SS (``u_scheduler0.oldest_outside[80]``
+and ``oldest_bank``) and hold from +8.0 to -30.7 ps at FF, now on the scan hops into the
+pass-through stage 2 (``pt_out_data[414]/SI``). The ECO's clock stage found the east end tap's
+stage 2 registers 100 to 105 ps after the mean on the routed parasitics, where the branch balance
+at the tree had placed them 5 to 35 ps after it on placement estimates, and could not move them
+back. A second pass was not run. The trial was not taken to sign-off, since its misses are known.
+
 Trial 5, not kept: leaf buffers of wide gated branches balanced on their own
 --------------------------------------------------------------------------------
 

@@ -63,3 +63,5 @@ bled_ipt_onepass_2,d71b5b1,grt_report,-42.8,-149.1,6.0,,,
 bled_ipt_onepass_3,b70f2c1,grt_report,-84.6,-371.3,6.6,0,,
 bled_ipt_onepass_4,17823f2,grt_report,-0.3,-0.3,6.8,0,,
 ipt_bank_clean_1,10b99ea,signoff,12.6,0.0,6.2,0,0,2823
+bled_ipt_onepass_4,17823f2,route,-48.6,-1668.9,-6.3,0,0,
+bled_ipt_onepass_4,4dc7ff3,eco,-33.0,-197.2,-30.7,0,0,

@@ -51,8 +51,12 @@ the run across the die. The third and fourth trials (`runs/bled_ipt_onepass_3.rs
 output buffer in the band near its pin as a BUFx12f, make the pass-through repeaters BUFx12f and
 clock the pass-through stage 2 registers 5 to 35 ps late: at global route the fourth reads setup
 -0.3 ps at SS and hold +6.8 ps at FF (run `bled_ipt_onepass_4`, commit 17823f2), with no lookup or
-update output over the slew limit. It is being routed; no top of the one-pass flow has been routed
-to sign-off.
+update output over the slew limit. Routed, it read setup -48.6 ps at SS inside the core before
+its ECO, and after one ECO pass setup -33.0 ps at SS, hold -30.7 ps at FF and 9 pins over the slew
+limit (the lookup and update input wires from their pins over the bank row, driven by the SDC's
+BUFx2): what the pass repaired on estimates did not survive routing, as in the first trial, and
+the east end's clock tap came out 65 to 100 ps later than the balance at the tree had placed it.
+No top of the one-pass flow has been taken to sign-off.
 
 ![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
