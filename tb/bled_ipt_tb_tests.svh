@@ -75,40 +75,69 @@
     end
   endtask
 
-  // Chain of three moves: E goes to T0[a] and pushes V0 to T1[c], which
-  // pushes V1 to T0[d] slot 1, which pushes V2 to the empty T1[e]. The set-up
-  // inserts all keys but E, and appends them to the list, E last.
-  task automatic chain_setup(int bank, ref key_t keys [$]);
-    int a;
-    int b;
-    int c;
-    int d;
-    int e;
+  // Chain of moves: E goes to T0[B0] and pushes V0 to T1[B1], which pushes
+  // V1 to T0[B2], and so on until the last victim reaches the empty bucket
+  // B[moves]. Move k takes slot k[1] of its bucket, as the engine does. The
+  // set-up fills the buckets from the end of the chain, because a key goes to
+  // table 1 only while its table 0 bucket is full. An even chain ends in table
+  // 0, so two spare keys hold that bucket full while the last victim goes in,
+  // and are deleted again. The set-up inserts all keys but E, and appends them
+  // to the list, E last.
+  task automatic chain_setup(int bank, int moves, ref key_t keys [$]);
+    int buckets [];
+    int insert_bucket1;
+    int spares;
     key_t chain [$];
-    a = empty_bucket(bank, 0);
-    d = empty_bucket(bank, 0);
-    b = empty_bucket(bank, 1);
-    c = empty_bucket(bank, 1);
-    e = empty_bucket(bank, 1);
-    chain.push_back(key_at(bank, d, random_below(BUCKETS)));   // T0[d] slot 0
-    chain.push_back(key_at(bank, d, e));                       // V2, T0[d] slot 1
-    chain.push_back(key_at(bank, d, c));                       // V1, T1[c] slot 0
-    chain.push_back(key_at(bank, d, c));                       // T1[c] slot 1
-    chain.push_back(key_at(bank, a, c));                       // V0, T0[a] slot 0
-    chain.push_back(key_at(bank, a, random_below(BUCKETS)));   // T0[a] slot 1
-    chain.push_back(key_at(bank, a, b));                       // T1[b] slot 0
-    chain.push_back(key_at(bank, a, b));                       // T1[b] slot 1
+    buckets = new[moves + 1];
+    for (int k = 0; k <= moves; k += 2) begin
+      buckets[k] = empty_bucket(bank, 0);
+    end
+    insert_bucket1 = empty_bucket(bank, 1);
+    for (int k = 1; k <= moves; k += 2) begin
+      buckets[k] = empty_bucket(bank, 1);
+    end
+
+    // spares that fill the last bucket of an even chain
+    spares = moves % 2 == 0 ? 2 : 0;
+    repeat (spares) begin
+      chain.push_back(key_at(bank, buckets[moves], random_below(BUCKETS)));
+    end
+
+    // victim k and the key beside it, from the last bucket back to the first
+    for (int k = moves - 1; k >= 0; k--) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (k % 2 == 1) begin
+          chain.push_back(key_at(bank, buckets[k + 1], buckets[k]));
+        end else if (slot == (k / 2) % 2) begin
+          chain.push_back(key_at(bank, buckets[k], buckets[k + 1]));
+        end else begin
+          chain.push_back(key_at(bank, buckets[k], random_below(BUCKETS)));
+        end
+      end
+    end
+
+    // T1 bucket of E
+    chain.push_back(key_at(bank, buckets[0], insert_bucket1));
+    chain.push_back(key_at(bank, buckets[0], insert_bucket1));
+
     foreach (chain[i]) begin
       insert_expect(chain[i], random_payload(), RES_INSERTED, 0, "chain set-up");
-      keys.push_back(chain[i]);
     end
-    keys.push_back(key_at(bank, a, b));
+    for (int i = 0; i < spares; i++) begin
+      command_expect(OP_DELETE, chain[i], '0, RES_DELETED, 0, "chain set-up spare");
+    end
+    foreach (chain[i]) begin
+      if (i >= spares) begin
+        keys.push_back(chain[i]);
+      end
+    end
+    keys.push_back(key_at(bank, buckets[0], insert_bucket1));
   endtask
 
   task automatic build_chain(int bank, ref key_t keys [$]);
     key_t chain [$];
     key_t key;
-    chain_setup(bank, chain);
+    chain_setup(bank, 3, chain);
     key = chain.pop_back();
     lookup_list(chain, 4);
     insert_expect(key, random_payload(), RES_INSERTED, 3, "chain of three moves");
@@ -1910,9 +1939,9 @@
   // the lookups between them pass. When the banks reopen, both ports want the
   // shared bank, and the port that gives way must issue its second lookup
   // and not its last. The long update is a 32-move insert on the shared
-  // bank, and the short one a chain of three moves on the other bank, taken
-  // offset cycles later.
-  task automatic twin_release(int shared, int other, int head, int parity, key_t long_key, int offset);
+  // bank, and the short one a chain of moves on the other bank, taken offset
+  // cycles later.
+  task automatic twin_release(int shared, int other, int head, int parity, key_t long_key, int moves, int offset);
     key_t chain [$];
     key_t shared_keys [$];
     key_t other_keys [$];
@@ -1922,7 +1951,7 @@
     int depth;
 
     depth = model.rob_depth;
-    chain_setup(other, chain);
+    chain_setup(other, moves, chain);
     keys_of_banks(shared, shared, 1, shared_keys);
     keys_of_banks(other, other, 1, other_keys);
     keys_of_banks(shared, other, 0, fillers);
@@ -1946,7 +1975,8 @@
     push_update(OP_INSERT, chain[$], random_payload());
     wait_taken();
     short_accepted = update_expected[update_expected.size() - 1].accepted;
-    check(last_expected_status() == make_status(RES_INSERTED, 3, other, 0), "construction: chain of three moves");
+    check(last_expected_status() == make_status(RES_INSERTED, moves, other, 0),
+          $sformatf("construction: chain of %0d moves", moves));
     check(short_accepted == long_accepted + offset, $sformatf("bench timing: short insert taken %0d cycles after the long one, not %0d",
                                                            short_accepted - long_accepted, offset));
 
@@ -1967,6 +1997,7 @@
     int cycle_y [BANKS];
     int span_long;
     int span_short;
+    int moves;
     key_t chain [$];
     key_t keys [$];
 
@@ -1983,18 +2014,28 @@
     // how far apart the two inserts must be taken so that their holds end together
     keys_of_banks(0, 0, 1, keys);
     stall_span(key_at(0, cycle_x[0], cycle_y[0]), keys[0], span_long);
-    chain_setup(4, chain);
-    keys_of_banks(4, 4, 1, keys);
-    stall_span(chain[$], keys[0], span_short);
-    $display("lookup held by a 32-move insert: response %0d cycles after the insert, by three moves: %0d", span_long,
-             span_short);
-    check(span_short - 12 > 8 + model.rob_depth, "bench: the chain of three moves is too short to fill the buffers");
+
+    // The short hold must outlast the filling of both buffers, so the chain
+    // grows from three moves until it does. Eight moves already hold a bank
+    // well past the deepest buffer, so the search stops there.
+    moves = 2;
+    do begin
+      moves++;
+      chain.delete();
+      chain_setup(4, moves, chain);
+      keys_of_banks(4, 4, 1, keys);
+      stall_span(chain[$], keys[0], span_short);
+      $display("lookup held by a 32-move insert: response %0d cycles after the insert, by %0d moves: %0d", span_long,
+               moves, span_short);
+    end while (span_short - 12 <= 8 + model.rob_depth && moves < 8);
+    check(span_short - 12 > 8 + model.rob_depth,
+          $sformatf("bench: the chain of %0d moves is too short to fill the buffers", moves));
 
     // every bank shared once with each priority phase, the buffer start moving with it
     for (int shared = 0; shared < BANKS; shared++) begin
       for (int parity = 0; parity < 2; parity++) begin
         twin_release(shared, (shared + 4) % BANKS, (shared + 9) % model.rob_depth, parity,
-                     key_at(shared, cycle_x[shared], cycle_y[shared]), span_long - span_short);
+                     key_at(shared, cycle_x[shared], cycle_y[shared]), moves, span_long - span_short);
       end
     end
   endtask
