@@ -7,7 +7,7 @@ review and cases S1 to S5 from the second. Each case below held for the plan as 
 Case T1 came later from the placed timing of the top, cases T2 to T6 from the top's first
 routed layout and its sign-off, cases T7 to T10 from the sign-off of top run 11 and the bank's
 last open run, case T11 from the first round of the top's post-route ECO, case T12 from the
-sign-off after its third round, and cases T13 to T18 from the work on a flow that builds the
+sign-off after its third round, and cases T13 to T19 from the work on a flow that builds the
 signed-off layout in one pass. Their changes were checked by the testbench, the throughput model
 and the runs named, and have not had a separate review by reviewers who had no part in them.
 The fixes are in the implementation plan and in *Bled-IPT interface*. The Status column names the
@@ -319,9 +319,11 @@ run that decides each case until its result is recorded.
        from the clock tree on reads the finished bank's views. Release 1.0 is made only from a
        clean build.
      - ``make signoff`` from a clean clone, its schedule in ``build/schedule.csv``.
-     - Open: the bank closes from a clean build (``ipt_bank_clean_1``, SIGNOFF PASS); the first
-       one-pass trial of the top (``bled_ipt_onepass_1``) did not close, and the fourth reads
-       setup -0.3 ps at SS on global-route parasitics (``bled_ipt_onepass_4``), not yet signed off
+     - Partly fixed: the second clean build (commit 5f6eb3b, ``runs/clean_build_2.rst``) made
+       both levels with the committed flow, the bank with SIGNOFF PASS (``ipt_bank_clean_2``) and
+       the top with 29 checks passing (``bled_ipt_clean_2``) and ``record`` failing on the old
+       top's figures, renewed since; its databases before the top's ECO equal the development
+       trials' byte for byte. Open until a clean build passes in full
    * - T14
      - The top's ECO rounds name their edits by instance (round 4's clock delay ahead of
        ``u_update.u_port_gate.u_icg``) and react to one layout each; on a new layout they may do
@@ -332,7 +334,9 @@ run that decides each case until its result is recorded.
        the nets it changes. A second pass of the same script runs only when the first leaves a
        miss.
      - Run ``bled_ipt_onepass_1`` (858 edits found by query on a new layout).
-     - Open: the pass routed its 1,433 nets without DRT-1231; its result is in the run record
+     - Fixed: on the clean build's layout two passes of the script found their edits by query
+       (962 and 230 new or resized cells, 1,396 and 333 nets routed again, no DRT-1231) and
+       sign-off read setup +10.5 ps at SS and hold +10.0 ps at FF (``bled_ipt_clean_2``)
    * - T15
      - ``upd_cmd_data`` crossed about 500 ps of repeaters between its pins and
        ``u_update.port_key``, after the port budget's 400 ps, because the placer left the port
@@ -355,9 +359,9 @@ run that decides each case until its result is recorded.
        placed while the bank routes, the bank's sign-off runs beside the top's clock tree, and
        the top's routing and ECO run alone on 14 threads; at most 15 threads run at once.
      - The stage times of a clean ``make signoff`` (``build/schedule.csv``).
-     - Open: the first clean build (commit 10b99ea) signed off the bank in one pass
-       (``ipt_bank_clean_1``) and measured the bank at 130 min on 6 threads, the longest stage;
-       with the bank on 14 threads about 4.8 hours is estimated, not yet measured in one run
+     - Fixed: the second clean build (commit 5f6eb3b) ran in 4 hours 3 minutes with at most 15
+       threads at once; the bank on 14 threads took 62 min and the top's two ECO passes 66 min
+       (``runs/clean_build_2.rst``)
    * - T17
      - The one-pass top's output ports and pass-through run missed after routing: output buffers
        at the channel ends reached their pins around the crowded pin wires (up to 530 ps of
@@ -392,4 +396,19 @@ run that decides each case until its result is recorded.
        reads resized paths optimistically (+15.1 ps on estimates, -38.3 ps routed, run
        ``bled_ipt_onepass_9``); with 50 ps of setup margin one pass left -12.4 ps at SS and sign-off
        read hold -5.6 ps at FF (``bled_ipt_onepass_10``), and seven lookup-entry registers at up to
-       62.3 ps of clock-pin slew at TT
+       62.3 ps of clock-pin slew at TT; fixed in the clean build of commit 5f6eb3b, whose ECO splits
+       every register of a slow clock net that also feeds buffers: sign-off ``clocks`` and
+       ``slack`` pass, port registers within 39.7 ps of the mean, clock-pin slew 49.7 ps at TT
+       (``bled_ipt_clean_2``)
+   * - T19
+     - The bench's twin-release case cannot be built at ``ROB_DEPTH`` 24: it holds one bank with
+       an insert of a three-move chain (40 cycles) while both ports fill their reorder buffers,
+       and its precondition (span - 12 > 8 + ``ROB_DEPTH``) fails, so that the reorder-buffer
+       sweep fails at depth 24. The case came after the sweep had last run, and the sweep ran
+       again only in the second clean build.
+     - medium
+     - The case builds an insert chain long enough for the configured depth.
+     - ``tests/rob_sweep/run.sh`` at depths 14 and 24.
+     - Fixed in the bench (commit 4b6471e): three moves at depth 14, four (46 cycles) at
+       depth 24; ``tests/rob_sweep/run.sh`` passes at both depths, and the precondition still
+       fails on a bench forced to three moves at depth 24; not yet in a clean build

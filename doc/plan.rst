@@ -585,11 +585,11 @@ than by splitting leaves.
 The clock stage edits the tree in the database, and the extracted parasitics, read again after
 it, hold each edited net as it was, so that the repair after it saw the edited branches early
 and fast; both rounds' new routing took back what the repair had reached (runs
-``bled_ipt_eco_1`` and ``bled_ipt_eco_2``). The third round (``flow/bled_ipt/eco3.tcl``) repairs
+``bled_ipt_eco_1`` and ``bled_ipt_eco_2``). The third round (``eco3.tcl``) repairs
 only the data paths, on an extraction that holds every net as routed, and ends with flavour swaps
-on the routed result, which keep every wire (``flow/bled_ipt/eco_swap.tcl``).
+on the routed result, which keep every wire (``eco_swap.tcl``).
 
-The fourth round (``flow/bled_ipt/eco4.tcl``) gives the update port's input registers useful
+The fourth round (``eco4.tcl``) gives the update port's input registers useful
 skew: ``upd_cmd_data`` runs about 500 ps of repeaters from the south-edge pins to the update
 unit, after the port budget's 400 ps, and the four slowest bits missed setup by up to 17.2 ps at
 SS. One BUFx4 ahead of ``u_update.u_port_gate``'s clock pin clocks those registers about 24 ps
@@ -781,8 +781,10 @@ stop the router with DRT-1231 (run ``ipt_bank_eco_7``). The top's flow reads: sy
 floorplan, placement with each bus's port registers under its pins, clock tree with the branch
 balance, repair, global route, detailed route, one post-route ECO (``route_eco.tcl``, a second
 pass of the same script only when the first leaves a miss), finish. The four ECO rounds of run
-11 (``eco`` to ``eco4``) stay in ``flow/bled_ipt`` as the record of how the layout of record was
-closed, and no longer take part in the build.
+11 (``eco.tcl`` to ``eco4.tcl``, with ``eco_swap.tcl`` and ``eco_slew.tcl``) left the flow once
+the one-pass flow had closed the top in the second clean build (``runs/clean_build_2.rst``); they
+stand in the history up to commit 5f6eb3b, and their records in ``runs/bled_ipt_eco_1.rst`` to
+``runs/bled_ipt_eco_4.rst``.
 
 The bank's pins are fixed by ``flow/ipt_bank/pins.txt`` and it blocks every routing layer whole
 in its abstract, so the abstract written from its clock-tree database is byte for byte the
@@ -801,42 +803,39 @@ has changed.
    * - Step
      - Stages
      - Threads
-     - Wall time
+     - Wall time in the second clean build (commit 5f6eb3b)
    * - 1
      - Bank to its clock tree, early views
      - 6
-     - 11 min in the first clean build
+     - 8 min
    * - 2
      - Bank to its views and checks, beside the top's synthesis and placement
      - 14 + 1
-     - the bank took 130 min on 6 threads beside the top's placement on 8, which took 13 min
-       (first clean build); on 14 threads about 75 min, estimated from the bank's route
-       (59 min) and ECO (about 60 min) on 6; the top's placement on 1 thread took 17 min and
-       placed every instance where 8 threads did (``bled_ipt_onepass_6``)
+     - bank 62 min; the top's placement on 1 thread 10 min beside it
    * - 3
      - Bank sign-off, beside the top's clock tree and global route
      - 6 + 8
-     - top clock tree and global route 33 min (trial ``bled_ipt_onepass_4``)
+     - bank sign-off 27 min, top clock tree and global route 23 min
    * - 4
      - Top detailed route
      - 14
-     - about 55 min, scaled from 85 min on 8 threads
+     - 39 min
    * - 5
      - Top finish, then its ECO (14) and views
-     - 8, 14
-     - about 60 min, from the trials on 8 threads
+     - 8, 14, 8
+     - finish 1.5 min, two ECO passes 66 min, views 1.5 min
    * - 6
      - Top sign-off (9) beside our own checks (6)
      - 9 + 6
-     - about 45 min
+     - sign-off 39 min, checks 31 min
 
-The first clean build (commit 10b99ea, ``build/schedule.csv`` of that run) measured steps 1 and 2
-and the bank's sign-off, and was stopped at the top's clock-tree stage, which had begun with a
-second synthesis of the top: ``bank-views`` had written the early views again at the end of the
-bank stage, and the flow redoes the top's synthesis whenever a view is newer than its result. The
-early views are now written again only when the content of what they are made from changes. With
-the bank on 14 threads the steps add up to about 4.8 hours, an estimate until a clean build
-measures them.
+The second clean build (``runs/clean_build_2.rst``, ``build/schedule.csv`` of that run) took 4
+hours 3 minutes from an empty build folder. The first (commit 10b99ea, ``runs/clean_build_1.rst``)
+measured steps 1 and 2 with the bank on 6 threads (130 min) and was stopped at the top's
+clock-tree stage, which had begun with a second synthesis of the top: ``bank-views`` had written
+the early views again at the end of the bank stage, and the flow redoes the top's synthesis
+whenever a view is newer than its result. The early views are now written again only when the
+content of what they are made from changes.
 
 Size estimate
 -------------

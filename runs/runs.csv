@@ -70,3 +70,7 @@ bled_ipt_onepass_8,11eb2a1,grt_report,-60.9,-415.1,5.0,0,,
 bled_ipt_onepass_9,05f4235,eco,-38.3,-241.1,-0.9,0,0,
 bled_ipt_onepass_10,dfc5241,eco,-12.4,-70.4,-0.1,0,0,
 bled_ipt_onepass_10,dfc5241,eco2,9.6,0.0,-2.5,0,0,
+ipt_bank_clean_2,5f6eb3b,signoff,12.6,0.0,6.2,0,0,2823
+bled_ipt_clean_2,5f6eb3b,eco,-0.1,-0.1,-0.2,0,0,
+bled_ipt_clean_2,5f6eb3b,eco2,10.5,0.0,10.7,0,0,
+bled_ipt_clean_2,5f6eb3b,signoff,10.5,0.0,10.0,0,0,7427

@@ -10,14 +10,14 @@ bled_ipt,core_area_um2,151743
 bled_ipt,die_area_um2,151743
 bled_ipt,excepted_endpoints,438
 bled_ipt,exceptions,14
-bled_ipt,hold_slack_ns,0.008535
+bled_ipt,hold_slack_ns,0.010021
 bled_ipt,max_delays_ns,11
 bled_ipt,period_ns,1
-bled_ipt,power_mw,203.356
-bled_ipt,setup_slack_ns,0.002247
+bled_ipt,power_mw,201.673
+bled_ipt,setup_slack_ns,0.010478
 bled_ipt,synth_cells,26294
 bled_ipt,timed_endpoints,36174
-bled_ipt,wire_length_um,1.1608e+06
+bled_ipt,wire_length_um,1.07242e+06
 ipt_bank,bench_cycles,41044
 ipt_bank,bench_lookup_latency,11
 ipt_bank,bench_lookups_per_cycle,1.868

@@ -33,7 +33,7 @@ TOP_ROUTE_ORFS = $(call top_orfs,$(BANK_VIEWS),$(TOP_ROUTE_THREADS))
 .NOTPARALLEL:
 
 
-.PHONY: cells views place-views synth synth-ci floorplan place cts grt route flow-final route-eco route-eco2 route-eco2-pass eco eco2 eco3 eco4 final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture grt-report pin-density drop-maps congestion-picture congestion check ci clean
+.PHONY: cells views place-views synth synth-ci floorplan place cts grt route flow-final route-eco route-eco2 route-eco2-pass final bumps handoff scan scan-broken scan-isolation scan-isolation-broken audit report picture route-picture grt-report pin-density drop-maps congestion-picture congestion check ci clean
 
 cells:
 	$(MAKE) --no-print-directory -C $(PROJECT)/flow cells
@@ -145,109 +145,6 @@ route-eco2: route-eco
 
 route-eco2-pass:
 	$(call route_eco_pass,$(ROUTE_ECO_RESULTS),$(ROUTE_ECO2_RESULTS),route_eco2)
-
-# The four post-route rounds below closed the layout of record from run 11, each on the last
-# one's result. They stay as its record and take no part in the build (final takes route-eco).
-#
-# Post-route repair on the routed parasitics, as variant eco of the finished top, in three
-# rounds, each on the last one's result. The first balances the clock branches of the port
-# registers and the bank branch, splits slow clock leaves, buffers long nets that stay over the
-# slew limit, and repairs setup and hold; every signal wire is then routed again along the kept
-# global routes (eco.tcl, eco_clock.tcl). Each round is skipped when its source, its scripts,
-# the constraints and the bank views are the ones that it last ran on.
-TOP_ECO_RESULTS := $(TOP)/results/asap7/bled_ipt/eco
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CURDIR)/eco.tcl $(CURDIR)/eco_clock.tcl \
-	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
-	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
-TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/inputs.md5
-
-eco: flow-final
-	@if [ -f $(TOP_ECO_STAMP) ] && [ -f $(TOP_ECO_RESULTS)/6_final.odb ] && \
-		md5sum $(TOP_ECO_INPUTS) | cmp -s - $(TOP_ECO_STAMP); then \
-		echo "eco: inputs unchanged since the last ECO, kept"; \
-	else \
-		rm -f $(TOP_ECO_STAMP) && \
-		$(TOP_ORFS) FLOW_VARIANT=eco clean_finish && \
-		$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco.tcl ECO_SOURCE=$(TOP_RESULTS) \
-			RUN_LOG_NAME_STEM=6_eco && \
-		$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-		md5sum $(TOP_ECO_INPUTS) >$(TOP_ECO_STAMP); \
-	fi
-
-# Second round on the first round's result, as variant eco2.
-# The first round's new routing of every wire took back its setup and hold margins, and its
-# result showed slow inner clock nets in lookup port 0's reorder entries (eco2.tcl,
-# eco2_clock.tcl).
-TOP_ECO2_RESULTS := $(TOP)/results/asap7/bled_ipt/eco2
-TOP_ECO2_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(CURDIR)/eco2.tcl \
-	$(CURDIR)/eco_clock.tcl $(CURDIR)/eco2_clock.tcl \
-	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
-	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
-TOP_ECO2_STAMP = $(TOP_ECO2_RESULTS)/inputs.md5
-
-eco2: eco
-	@if [ -f $(TOP_ECO2_STAMP) ] && [ -f $(TOP_ECO2_RESULTS)/6_final.odb ] && \
-		md5sum $(TOP_ECO2_INPUTS) | cmp -s - $(TOP_ECO2_STAMP); then \
-		echo "eco2: inputs unchanged since the last ECO, kept"; \
-	else \
-		rm -f $(TOP_ECO2_STAMP) && \
-		$(TOP_ORFS) FLOW_VARIANT=eco2 clean_finish && \
-		$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/eco2.tcl ECO_SOURCE=$(TOP_ECO_RESULTS) \
-			RUN_LOG_NAME_STEM=6_eco && \
-		$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds && \
-		md5sum $(TOP_ECO2_INPUTS) >$(TOP_ECO2_STAMP); \
-	fi
-
-# Third round on the second round's result, as variant eco3:
-# the data paths repaired again without the clock stage, whose edits the second round's repair
-# had read on stale parasitics (eco3.tcl runs eco2.tcl without its clock stage), then flavour
-# swaps on the routed result for setup and for the last slew misses, which keep every wire
-# (eco_swap.tcl, eco_slew.tcl).
-TOP_ECO3_RESULTS := $(TOP)/results/asap7/bled_ipt/eco3
-TOP_ECO3_INPUTS = $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef $(CURDIR)/eco3.tcl \
-	$(CURDIR)/eco2.tcl $(CURDIR)/eco_clock.tcl $(CURDIR)/eco2_clock.tcl $(CURDIR)/eco_swap.tcl $(CURDIR)/eco_slew.tcl \
-	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
-	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
-TOP_ECO3_STAMP = $(TOP_ECO3_RESULTS)/inputs.md5
-
-eco3: eco2
-	@if [ -f $(TOP_ECO3_STAMP) ] && [ -f $(TOP_ECO3_RESULTS)/6_final.odb ] && \
-		md5sum $(TOP_ECO3_INPUTS) | cmp -s - $(TOP_ECO3_STAMP); then \
-		echo "eco3: inputs unchanged since the last ECO, kept"; \
-	else \
-		rm -f $(TOP_ECO3_STAMP) && \
-		$(TOP_ORFS) FLOW_VARIANT=eco3 clean_finish && \
-		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco3.tcl ECO_SOURCE=$(TOP_ECO2_RESULTS) \
-			RUN_LOG_NAME_STEM=6_eco && \
-		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
-		$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew && \
-		$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds && \
-		md5sum $(TOP_ECO3_INPUTS) >$(TOP_ECO3_STAMP); \
-	fi
-
-# Fourth round on the third round's result, as variant eco4, whose result was the top of record:
-# a clock delay ahead of the update port gate for the four update-port inputs that still missed
-# setup, a buffer in the middle of each feed still over the slew limit, and hold repair on the
-# paths that the delay shortened; only the nets whose pins changed or moved are routed again
-# (eco4.tcl).
-TOP_ECO4_RESULTS := $(TOP)/results/asap7/bled_ipt/eco4
-TOP_ECO4_INPUTS = $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef $(CURDIR)/eco4.tcl \
-	$(PROJECT)/constraints/bled_ipt.sdc $(abspath $(BANK_VIEWS))/ipt_bank.lef $(abspath $(BANK_VIEWS))/ipt_bank_slow.lib \
-	$(abspath $(BANK_VIEWS))/ipt_bank_fast.lib
-TOP_ECO4_STAMP = $(TOP_ECO4_RESULTS)/inputs.md5
-
-eco4: eco3
-	@if [ -f $(TOP_ECO4_STAMP) ] && [ -f $(TOP_ECO4_RESULTS)/6_final.odb ] && \
-		md5sum $(TOP_ECO4_INPUTS) | cmp -s - $(TOP_ECO4_STAMP); then \
-		echo "eco4: inputs unchanged since the last ECO, kept"; \
-	else \
-		rm -f $(TOP_ECO4_STAMP) && \
-		$(TOP_ORFS) FLOW_VARIANT=eco4 clean_finish && \
-		$(TOP_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(CURDIR)/eco4.tcl ECO_SOURCE=$(TOP_ECO3_RESULTS) \
-			RUN_LOG_NAME_STEM=6_eco && \
-		$(TOP_ORFS) FLOW_VARIANT=eco4 do-6_report do-gds && \
-		md5sum $(TOP_ECO4_INPUTS) >$(TOP_ECO4_STAMP); \
-	fi
 
 # The variant whose result is the top of record, for the views and pictures made from it
 TOP_FINAL_VARIANT = $$(cat $(TOP)/final_variant.txt)

@@ -1,4 +1,5 @@
-# Clock additions of the top's second ECO round, sourced by eco2.tcl after eco_clock.tcl
+# Clock additions first written for the second post-route round of run 11 (run bled_ipt_eco_2),
+# sourced by clock_balance.tcl after eco_clock.tcl
 #
 # The routed top of the first round (run bled_ipt_eco_1) has inner clock nets in the gated
 # subtrees of lookup port 0's reorder entries whose loads see 170 to 255 ps of slew at SS on

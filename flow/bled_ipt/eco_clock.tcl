@@ -1,4 +1,5 @@
-# Clock balance of the routed top, sourced by eco.tcl
+# Clock balance of the top, sourced by clock_balance.tcl at the tree stage and in the post-route
+# ECO (route_eco.tcl); first written for the post-route rounds of run 11 (runs bled_ipt_eco_1 to 4)
 # Three adjustments on the extracted parasitics of the finished top, each made where the tree
 # is measured to be off, ahead of the ECO's timing repair:
 #  - the bank branch follows the banks' current insertion delay,

@@ -8,79 +8,49 @@ up to 32 moves, and a register port on its own clock controls the table. A 576-b
 bus crosses the block in two flop stages. The block is built on ASAP7 with the yield-approved
 cell list at 1.0 GHz.
 
-**Status: the layout of record passes sign-off at both levels, but the design is not yet signed
-off from a clean build.** The first `make signoff` from a clean clone (commit 10b99ea,
-`runs/clean_build_1.rst`) signed the bank off in one pass (run `ipt_bank_clean_1`, SIGNOFF PASS:
-setup +12.6 ps at SS, hold +6.2 ps at FF) and was stopped at the top's clock-tree stage, whose
-top the later commits change. No `make signoff` from a clean checkout has made the top: the top
-of record was placed on the views of an earlier bank and closed by four ECO rounds, each a
-reaction to the last one's result. The bank of record, rebuilt with its pins fixed and taken
-through two rounds of its post-route ECO, gives SIGNOFF PASS (run `ipt_bank_signoff_7`, commit
-648cd44): setup +1.2 ps at SS, hold +9.1 ps at FF. The top of record is run 11 (commit aed1189,
-RTL of commit e50296d) after four rounds of its post-route ECO (runs `bled_ipt_eco_1` to
-`bled_ipt_eco_4`, commits c5557a8, 7c0d17a, df0fd39 and aaccdea): clock balance of the port
-registers, long nets, setup and hold repair with every signal wire routed again, flavour swaps
-on the routed result, and last a clock delay ahead of the update port's gate (useful skew for
-the `upd_cmd_data` inputs, which cross about 500 ps of repeaters from the south edge), a line
-buffer and 9 hold buffers, with only the 20 changed nets routed again. Its sign-off
-(`bled_ipt_signoff_8`) gives SIGNOFF PASS: setup +2.2 ps at SS, hold +8.5 ps at FF, port
-registers within 28.1 ps of the mean, no pin over the slew limit. Flat timing across both levels
-is met in both modes at every corner (setup +0.5 ps at SS, hold +6.0 ps at FF). The margins are
-thin, and what is still short of the plan is listed in `signoff/pending`: about 6,930 hold buffers
-against 1,500 (three tree builds gave 5,760, 5,711 and 5,818 before the ECO rounds, runs
-`bled_ipt_cts_2`, `bled_ipt_cts_3` and run 11; the pass-through stage 1 registers are clocked up to
-30 ps after the mean that the port budgets count from, and only a new tree and placement of the
-top moves them), register skew of 275.8 ps at SS (lookup port 0's entry registers are spread along
-the band), registers with an enable but no clock gate, and the missing clean build.
-Release 1.0 has not been made (see Release).
+**Status: both levels built in one pass from a clean clone; not yet signed off from it, and
+not released.** The second
+`make signoff` from a clean clone with an empty build folder (commit 5f6eb3b,
+`runs/clean_build_2.rst`) built both levels with the one-pass flow in 4 hours 3 minutes on this
+machine, with at most 15 threads at once. The bank gives SIGNOFF PASS with 29 checks (run
+`ipt_bank_clean_2`: setup +12.6 ps at SS, hold +6.2 ps at FF). The top passes 29 checks of its
+sign-off (run `bled_ipt_clean_2`: setup +10.5 ps at SS, hold +10.0 ps at FF, every port register
+within 39.7 ps of the mean, register clock-pin slew 49.7 ps at TT, no pin over the slew limit,
+DRC, LVS, IR drop, power, equivalence, bench and mutants passing) and fails `record` alone: the
+top's figures in `runs/signoff.csv` were those of the old top of record, whose wire length lies
+7.6% from this layout's. `runs/signoff.csv` now holds this layout's figures, written by
+`signoff run --record` on that build. Of the project's own checks, all pass on that build (scan
+shift through every chain and the broken chains, scan isolation and its broken copy, clock
+reports, flat timing across both levels in both modes at every corner, cell audit, four-state
+reset) but the reorder-buffer sweep, whose backpressure run at `ROB_DEPTH` 24 fails on a
+precondition of the bench: its twin-release case holds a bank with a three-move insert for 40
+cycles, too short to fill 24-entry reorder buffers. The case now builds a chain of as many moves
+as the configured depth needs (commit 4b6471e: three at depth 14, where the bench runs as before,
+four at depth 24), and the sweep passes at both depths on the RTL (`tests/rob_sweep/run.sh`,
+1.868 and 1.988 lookups per cycle). So no `make signoff` has yet passed in full, and release 1.0 is to be made from a clean build of
+a commit that carries the renewed figures and the bench's fix (see Release). Still short of the
+plan, and listed in `signoff/pending`: about 4,900 hold buffers in the top against 1,500, register
+skew of 208.3 ps at SS (lookup port 0's entry registers spread along the band), and registers with
+an enable but no clock gate.
 
-The committed flow is now the one-pass flow that is to make the release, and it has not closed
-yet. The bank's post-route ECO is one round that routes only the nets it changes: the cause of
-the old DRT-1231 stops was kept wires that end on a pin at a gcell line, which the ECO now routes
-again as well (run `ipt_bank_eco_7`, setup +12.6 ps at SS and hold +6.4 ps at FF on its own
-extraction, 56 minutes instead of two rounds of about 50). The top places each lookup and
-update bus's port registers under its pins, balances the clock branches at the tree and has one
-post-route ECO found by query. Its first trial (run `bled_ipt_onepass_1`) placed the port paths
-with +240 to +370 ps of slack and cut the hold buffers after the tree from 5,818 to 4,017, but
-routed to setup -82.7 ps at SS before its ECO, for two causes named in the run record. A
-second trial with both fixed reached global route and was not routed; the slacks first recorded
-for it at global route were read without wire parasitics and are void (run record), and the
-clock balance on placement estimates did not hold the input registers early. Read again on
-global-route parasitics (`make -C flow/bled_ipt grt-report`), it missed setup by 42.8 ps at SS on
-the run across the die. The third and fourth trials (`runs/bled_ipt_onepass_3.rst`) leave each
-output buffer in the band near its pin as a BUFx12f, make the pass-through repeaters BUFx12f and
-clock the pass-through stage 2 registers 5 to 35 ps late: at global route the fourth reads setup
--0.3 ps at SS and hold +6.8 ps at FF (run `bled_ipt_onepass_4`, commit 17823f2), with no lookup or
-update output over the slew limit. Routed, it read setup -48.6 ps at SS inside the core before
-its ECO, and after one ECO pass setup -33.0 ps at SS, hold -30.7 ps at FF and 9 pins over the slew
-limit (the lookup and update input wires from their pins over the bank row, driven by the SDC's
-BUFx2): what the pass repaired on estimates did not survive routing, as in the first trial, and
-the east end's clock tap came out 65 to 100 ps later than the balance at the tree had placed it.
-Trials 7 to 10 (`runs/bled_ipt_onepass_7.rst`) read trial 4's routed top for the causes and
-changed the post-route ECO, since that top is the one a clean build of the current flow places
-and routes. The ECO now moves port register branches only by edits that leave the long clock
-nets above them as they are (a late branch sheds a delay buffer of the tree stage or is fed from
-an earlier net within 30 um, an early leaf gets a delay behind it), routes the south input wires
-over the slew limit again at double spacing, and splits the registers of slow clock nets that
-also feed buffers. One pass of the script of commit 05f4235 on trial 4 (run
-`bled_ipt_onepass_9`) held every port register within 39.8 ps of the mean after routing (against
-42 beyond 50 ps before it) and brought the input wires within the limit; sign-off of that layout
-on a scratch copy of the configuration failed only slack (setup -38.3 ps at SS on lookup port 0's
-entries into the scheduler, which the pass's repair had read at +15.1 ps; hold -0.9 ps at FF),
-the clock-pin slew at TT of twelve lookup-entry registers (68.5 ps) and one pass-through repeater
-input (357.5 ps), besides the copy's own levels and record rows. The pass of commit dfc5241 on the same top (run `bled_ipt_onepass_10`), which also
-splits the registers of slow clock nets that feed buffers and repairs with 50 ps of setup margin,
-left setup -12.4 ps at SS (13 endpoints, the scheduler again) and hold -0.1 ps at FF after
-routing, no pin over the slew limit and every port register within 39.7 ps of the mean; sign-off
-on a scratch copy read the same setup and -5.6 ps of hold at FF, with its slew checks passing and
-the clock check failing on seven lookup-entry registers at up to 62.3 ps of clock-pin slew at
-TT, against 60. The flow's second pass (`route-eco2`, the same script) on that result
-met setup at SS (+9.6 ps) with no pin over the slew limit and the port registers within 40.3 ps
-of the mean, and left one scan hop 2.5 ps short of hold at FF (its own extraction). Sign-off of that layout on a scratch copy, `--only slack,clocks,electrical`,
-read the same (setup +9.6 ps at SS, hold -2.5 ps at FF on one endpoint, electrical passing) and
-one lookup-entry register 1.7 ps over the 60 ps clock-pin slew limit at TT. No top of the one-pass flow has been signed off.
+The one-pass flow: the bank's post-route ECO is one round that routes only the nets it changes
+(run `ipt_bank_eco_7`). The top is placed while the bank routes, on views written from the bank's
+clock tree, with each lookup and update bus's port registers placed under its pins; from the
+clock tree on it reads the finished bank's views. Its tree stage balances the port registers'
+branches, and one post-route ECO found by query (`flow/bled_ipt/route_eco.tcl`, run twice when
+the first pass leaves a miss) splits slow clock leaves, moves port register branches by edits
+that leave the long clock nets above them as they are, routes the south input wires over the
+slew limit again at double spacing, and repairs setup with 50 ps of margin and hold with 12 ps,
+since routing takes back about 48 ps of the setup that the repair reads on estimates. The trials
+that led there are in `runs/bled_ipt_onepass_1.rst`, `runs/bled_ipt_onepass_3.rst` and
+`runs/bled_ipt_onepass_7.rst`. The clean build's databases before the top's ECO are byte for
+byte those of the development trials (`runs/clean_build_2.rst`, Repeatability).
 
-![Routed top of run 11 after the fourth round of its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
+The older top of record (run 11 after four ECO rounds, commit aaccdea, SIGNOFF PASS in
+`bled_ipt_signoff_8`) was placed on the views of an earlier bank and closed by rounds that each
+reacted to the last one's result; no committed flow makes it, and its records stay in `runs/`.
+
+![Routed top of the second clean build (commit 5f6eb3b) after its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
 ## Targets and measured results
 
@@ -92,54 +62,53 @@ timing and power are estimates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Sustained lookups per cycle (one insert every 64 cycles) | at least 1.8 | 1.868 (RTL, ROB_DEPTH 14) | 18d55ca, `signoff --only bench`, run `test=workload` |
-| Workload on the RTL at ROB_DEPTH 24 | at least 1.8 | 1.988 | 92c5c48, `tests/rob_sweep/run.sh` |
+| Workload on the RTL at ROB_DEPTH 24 | at least 1.8 | 1.988, and the backpressure run at depth 24 passes | 4b6471e, `tests/rob_sweep/run.sh` (it failed in the second clean build, commit 5f6eb3b, on the bench's precondition) |
 | Throughput model, ROB_DEPTH 14 / 16 / 24 | at least 1.8 | 1.947 / 1.971 / 1.999 | 6696209, `make -C model throughput` |
 | Lookup latency without contention | at most 12 cycles | 11 | 18d55ca, run `test=latency` |
 | Pass-through latency | exactly 2 cycles | 2 | 18d55ca, run `test=passthrough` |
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
-| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,274 final with fill excluded | 648cd44, run `ipt_bank_signoff_7`; `make -C flow bank` (audit) |
-| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 43,932 placed after four post-route ECO rounds of run 11 (about 6,930 hold buffers, 5,818 of them from run 11; fill, taps and the banks not counted) | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8`, `make -C flow/bled_ipt audit` |
+| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,247 final with fill excluded | 5f6eb3b, run `ipt_bank_clean_2` and the audit of its `bank` stage |
+| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 41,318 placed after the post-route ECO of the second clean build (about 4,900 hold buffers; fill, taps and the banks not counted) | 5f6eb3b, runs `bled_ipt_clean_2` (sign-off `size`) and `make checks` of that build (audit) |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
-| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain | aaccdea, `make -C flow/bled_ipt scan scan-broken` after run `bled_ipt_eco_4` |
-| Bank setup at 1.0 GHz, SS | WNS 0 | +12.6 ps (sign-off of the clean build, one-round ECO); +1.2 ps in the layout of record after two rounds | 10b99ea, run `ipt_bank_clean_1`; 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
-| Bank hold, FF | WNS 0 | +6.2 ps (sign-off of the clean build); +9.1 ps in the layout of record | 10b99ea, run `ipt_bank_clean_1`; 648cd44, run `ipt_bank_signoff_7` |
-| Bank clock skew and mean insertion, SS / TT / FF | | 37.1 / 28.4 / 24.0 ps, 247 / 188 / 155 ps at the registers | 648cd44, `make -C flow clock-report LEVEL=ipt_bank`, `runs/ipt_bank_clock_report.txt` |
-| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 648cd44, runs `ipt_bank_eco_6` and `ipt_bank_signoff_7` |
-| Top setup at 1.0 GHz, SS | WNS 0 | +2.2 ps (sign-off, banks by their views), on `upd_cmd_data` into `u_update.port_key`; -17.2 ps and 4 endpoints after the third ECO round, -51.2 ps and 77 after the first, -74.6 ps and 363 after run 11; TT +86.2 ps, FF +131.1 ps | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8` |
-| Top hold, FF and TT | WNS 0 | +8.5 ps at FF, +18.3 ps at TT, +21.9 ps at SS (sign-off, func and shift) | aaccdea, run `bled_ipt_signoff_8` |
-| Top global-route overflow | 0 | 0 after 20 extra iterations | aed1189, run `bled_ipt_signoff_3` (run 11) |
-| Top detailed-route violations | 0 | 0 after each ECO round's routing (every signal wire in rounds 1 to 3, the 20 changed nets in round 4); sign-off routing and LVS pass | aaccdea, runs `bled_ipt_eco_4` and `bled_ipt_signoff_8` |
-| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 275.8 / 221.5 / 192.9 ps, 601 / 455 / 372 ps at the registers (234.0 / 184.8 / 160.5 ps after the first ECO round: the second round's fan-out of lookup port 0's entry clocks made the latest registers later, see `runs/bled_ipt_eco_2.rst`); port registers within 28.1 / 23.9 / 21.6 ps of the mean, register clock-pin slew 50.3 ps at TT, sign-off `clocks` passes; bank clock pins at 362 / 279 / 230 ps | aaccdea, `make -C flow clock-report LEVEL=bled_ipt`, `runs/bled_ipt_clock_report.txt`, run `bled_ipt_signoff_8` |
-| Cells outside the approved list | 0 per level | 0 (bank of record, 17,274 cells; top after its fourth ECO round, 43,932 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 648cd44, `make -C flow bank`; aaccdea, `make -C flow/bled_ipt audit` |
-| SLVT share | at most 28% per level | bank 5.5%, top 2.0% (final, 858 cells) | 648cd44, `make -C flow bank`; aaccdea, `make -C flow/bled_ipt audit` |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.79% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_8`), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
-| Power, workload at TT | | bank 38.1 mW on its own workload; top 203.4 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
-| Flat timing across the levels | WNS 0 | setup +0.5 / +78.6 / +120.8 ps at SS / TT / FF in func (bank boundary +3.3 ps), hold +21.9 / +18.3 / +6.0 ps; shift met; met in both modes at every corner (-20.3 ps at SS after the third ECO round) | aaccdea, `make -C flow flat-timing`, `runs/bled_ipt_flat_timing.txt` |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS, 28 checks, from a clean build (`ipt_bank_clean_1`, commit 10b99ea) and on the bank of record; top SIGNOFF PASS, 30 checks, on the layout of record only (`bled_ipt_signoff_7`, on the same layout, failed slack and electrical only for their pending rows, removed since) | 648cd44, run `ipt_bank_signoff_7`; aaccdea, run `bled_ipt_signoff_8` |
+| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain at each level | 5f6eb3b, `make checks` of the second clean build (`runs/clean_build_2_checks.txt`) |
+| Bank setup at 1.0 GHz, SS | WNS 0 | +12.6 ps (sign-off of both clean builds, one-round ECO, the same layout) | 10b99ea, run `ipt_bank_clean_1`; 5f6eb3b, run `ipt_bank_clean_2` |
+| Bank hold, FF | WNS 0 | +6.2 ps (sign-off of both clean builds) | 10b99ea, run `ipt_bank_clean_1`; 5f6eb3b, run `ipt_bank_clean_2` |
+| Bank clock skew and mean insertion, SS / TT / FF | | 35.9 / 27.7 / 24.5 ps, 247.2 / 187.9 / 155.4 ps at the registers | 5f6eb3b, `make checks` of the second clean build (`runs/clean_build_2_checks.txt`) |
+| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 5f6eb3b, run `ipt_bank_clean_2` |
+| Top setup at 1.0 GHz, SS | WNS 0 (aim +10 ps) | +10.5 ps (sign-off, banks by their views), lookup port 0's entry into `u_scheduler0.oldest_bank`; TT +193.9 ps, FF +264.5 ps; the old top of record had +2.2 ps (`bled_ipt_signoff_8`) | 5f6eb3b, run `bled_ipt_clean_2` |
+| Top hold, FF and TT | WNS 0 (aim +5 ps at FF) | +10.1 ps at FF, +10.8 ps at TT, +10.0 ps at SS (sign-off, func and shift) | 5f6eb3b, run `bled_ipt_clean_2` |
+| Top global-route overflow | 0 | 0 after extra iterations | 5f6eb3b, stage `top-clock-tree` of the second clean build |
+| Top detailed-route violations | 0 | 0 after detailed routing and after each of the two ECO passes, which routed only the nets they changed; sign-off routing and LVS pass | 5f6eb3b, run `bled_ipt_clean_2` |
+| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 208.3 / 170.6 / 149.1 ps, 562.9 / 425.0 / 345.2 ps at the registers; port registers within 39.7 / 36.2 / 33.8 ps of the mean, register clock-pin slew 49.7 ps at TT, sign-off `clocks` passes; clock buffer inputs up to 274.1 ps at SS (`clk_leaf_split_77/A`, within the design's 320 ps); bank clock pins at 316.7 / 244.1 / 201.8 ps | 5f6eb3b, run `bled_ipt_clean_2` and `make checks` of that build (`runs/clean_build_2_checks.txt`) |
+| Cells outside the approved list | 0 per level | 0 (bank, 17,247 cells; top after its post-route ECO, 41,318 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 5f6eb3b, audits of the `bank` and `checks` stages of the second clean build |
+| SLVT share | at most 28% per level | bank 5.5% (954 cells), top 1.7% (717 cells), final | 5f6eb3b, audits of the `bank` and `checks` stages of the second clean build |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.78% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_8`, the same grid), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 5f6eb3b, runs `ipt_bank_clean_2` and `bled_ipt_clean_2` |
+| Power, workload at TT | | bank 38.1 mW on its own workload; top 201.7 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 5f6eb3b, runs `ipt_bank_clean_2` and `bled_ipt_clean_2` |
+| Flat timing across the levels | WNS 0 | setup +8.5 / +191.0 / +256.2 ps at SS / TT / FF in func (bank boundary +8.5 ps at SS), hold +8.1 / +13.7 / +10.1 ps; shift met; met in both modes at every corner | 5f6eb3b, `make checks` of the second clean build (`runs/clean_build_2_checks.txt`) |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS from both clean builds (29 checks in the second, 28 in the first, where the lock check read N/A); top 29 checks passed and `record` failed in the second clean build (its figures in `runs/signoff.csv` were the old top's; renewed since), so the top is not yet signed off from a clean build; the old top of record gave SIGNOFF PASS (`bled_ipt_signoff_8`, commit aaccdea) | 5f6eb3b, runs `ipt_bank_clean_2` and `bled_ipt_clean_2` |
 
-The bank figures come from the committed flow (commit 648cd44), which keeps the RTL's registers
-through synthesis and ends with two rounds of the post-route ECO. The top was placed, its tree
-built and its global route made on the views of an earlier bank (commit 9d9da36) whose abstract is
-the same, because the rebuilt bank's pins are fixed from that abstract. Its post-route ECO rounds read the
-views of the bank of record, and its sign-off and flat timing read the bank of record. The top's
-die grew with its band, from 25% to 21% utilization, so that global routing ends without overflow.
+Figures of commit 5f6eb3b come from the second clean build, which the committed flow made in one
+pass: the bank with its one-round post-route ECO, the top placed on the bank's early views and
+from its clock tree on read against the finished bank's views, with two passes of its post-route
+ECO. The bank of the clean builds is the bank of run `ipt_bank_eco_7` (one ECO round); the older
+bank of record (commit 648cd44, two rounds, `ipt_bank_signoff_7`) is no longer what the flow
+makes. The top's die grew with its band, from 25% to 21%
+utilization, so that global routing ends without overflow.
 
 ## Release
 
 Release 1.0 has not been made. It is to be made from one `make signoff` of a clean clone with an
-empty build folder that gives SIGNOFF PASS at both levels with every own check passing. The old
-flow took about 13.3 hours for that (the bank's two ECO rounds and the top's four, three of which
-routed every wire again), longer than the machine runs without a stop. The one-pass flow is
-estimated at about 4.8 hours (doc/plan.rst, Build and run time), with the bank on 14 threads
-beside the top's placement and at most 15 threads at once, but it has not yet closed the top (see
-Status). The first clean build (commit 10b99ea) signed off the bank and measured the schedule to
-the top's clock tree (`runs/clean_build_1.rst`). The hand-off package of the layout of record was built by the old flow's
-`make handoff` (manifest in `runs/handoff_MANIFEST.txt`); `make handoff` now packs the one-pass
-flow's result.
+empty build folder that gives SIGNOFF PASS at both levels with every own check passing. The
+second clean build (commit 5f6eb3b, `runs/clean_build_2.rst`) ran in 4 hours 3 minutes with the
+one-pass flow and at most 15 threads at once (the old flow took about 13.3 hours), gave SIGNOFF
+PASS for the bank and failed only the top's `record` row and the reorder-buffer sweep at depth 24
+(see Status), so no release was made from it. The hand-off package of the old top of record was
+built by the old flow's `make handoff` (manifest in `runs/handoff_MANIFEST.txt`); `make handoff`
+now packs the one-pass flow's result.
 
 ## Tools
 
@@ -160,7 +129,6 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make top-place`, `make top` | Top to placement, or to GDS and hand-off views; `make top` builds the bank first |
 | `make -C flow/bled_ipt grt-report` | Timing, slew and the pass-through stages' clock arrivals of the global-routed top on global-route parasitics, for judging a change before detailed routing |
 | `make -C flow/bled_ipt route-eco route-eco2` | The top's one post-route ECO, routed incrementally, and a second pass only when the first leaves a miss; `make top` takes the last pass |
-| `make -C flow/bled_ipt eco eco2 eco3 eco4` | The four post-route ECO rounds that closed the layout of record from run 11 (runs `bled_ipt_eco_1` to `bled_ipt_eco_4`), kept as its record and no longer part of the build |
 | `make -C flow top-scan-isolation top-scan-isolation-broken` | Proof behind func's false path from the scan inputs, and its broken copy, which must fail |
 | `make handoff` | Hand-off package of the layout of record in `build/handoff`, with its view check and `MANIFEST` |
 | `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
