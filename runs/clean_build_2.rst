@@ -226,11 +226,24 @@ Weaknesses seen in this build
 
 * The top's clock tree has buffer inputs with slow edges: 274.1 ps at SS and 267.6 ps at TT at
   ``clk_leaf_split_77/A``, within the design's 320 ps limit but far above the 60 ps of the register
-  clock pins. Register clock pins and sign-off's clock checks pass.
+  clock pins. Register clock pins and sign-off's clock checks pass. Read from the final database:
+  the pin's net, ``clknet_3_1_0_u_lookup0.g_entry[3].request_clk``, is driven by a BUFx8 at
+  x = 131.7 um and feeds three leaf buffers at x = 272.6 to 280.2 um and a resizer buffer at
+  171.0 um, so about 150 um of clock wire hang on one BUFx8: lookup port 0's entry registers stand
+  along the band, the cause of the register skew listed in ``signoff/pending``.
 * About 4,900 hold buffers in the top (instances named ``hold*`` in its final netlist), against the
   plan's 1,500 (``signoff/pending``, row ``bled_ipt_hold_buffers``).
 * The top's ECO needs two passes, since routing takes back about 48 ps of the setup that the
   repair reads on estimates.
+
+Hand-off from this build
+------------------------
+
+``make handoff`` on this build (commit 5f6eb3b) ran in 2 min 32 s: the top's views written again
+one corner a session, 36 files packed in ``build/handoff`` with their ``MANIFEST``, ``VIEW CHECK
+PASS`` on both levels, and the three broken copies of the top's views failing as they must. The
+package is not the release's and is not committed; it shows that the target serves the one-pass
+flow's result.
 
 What follows
 ------------
