@@ -236,6 +236,17 @@ Weaknesses seen in this build
 * The top's ECO needs two passes, since routing takes back about 48 ps of the setup that the
   repair reads on estimates.
 
+Release bars on this layout
+---------------------------
+
+With the bench of commit 4b6471e and the renewed ``runs/signoff.csv``, ``signoff run
+signoff/bled_ipt.toml --release -j 14`` of commit 91d75c8's configuration on this build's layout
+gives ``SIGNOFF PASS bled_ipt: 30 passed`` (``runs/bled_ipt_clean_2_release_check.txt``): the
+checks of the stage ``top-signoff``, ``record`` now among them (21 of 21), and ``levels``,
+``goals``. The flow of commit 91d75c8 differs from 5f6eb3b's only by the four ECO rounds that
+took no part in the build and two comment lines. This is a check of the release bars on this
+layout, not a clean build of one commit, so it does not sign the design off.
+
 Hand-off from this build
 ------------------------
 

@@ -27,7 +27,9 @@ precondition of the bench: its twin-release case holds a bank with a three-move 
 cycles, too short to fill 24-entry reorder buffers. The case now builds a chain of as many moves
 as the configured depth needs (commit 4b6471e: three at depth 14, where the bench runs as before,
 four at depth 24), and the sweep passes at both depths on the RTL (`tests/rob_sweep/run.sh`,
-1.868 and 1.988 lookups per cycle). So no `make signoff` has yet passed in full, and release 1.0 is to be made from a clean build of
+1.868 and 1.988 lookups per cycle). With both, `signoff run --release` of the current configuration on that build's layout gives
+SIGNOFF PASS for the top with 30 checks (`runs/bled_ipt_clean_2_release_check.txt`), a check of
+the release bars on that layout and not a clean build of one commit. So no `make signoff` has yet passed in full, and release 1.0 is to be made from a clean build of
 a commit that carries the renewed figures and the bench's fix (see Release). Still short of the
 plan, and listed in `signoff/pending`: about 4,900 hold buffers in the top against 1,500, register
 skew of 208.3 ps at SS (lookup port 0's entry registers spread along the band), and registers with
