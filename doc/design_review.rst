@@ -319,11 +319,11 @@ run that decides each case until its result is recorded.
        from the clock tree on reads the finished bank's views. Release 1.0 is made only from a
        clean build.
      - ``make signoff`` from a clean clone, its schedule in ``build/schedule.csv``.
-     - Partly fixed: the second clean build (commit 5f6eb3b, ``runs/clean_build_2.rst``) made
-       both levels with the committed flow, the bank with SIGNOFF PASS (``ipt_bank_clean_2``) and
-       the top with 29 checks passing (``bled_ipt_clean_2``) and ``record`` failing on the old
-       top's figures, renewed since; its databases before the top's ECO equal the development
-       trials' byte for byte. Open until a clean build passes in full
+     - Fixed: ``make signoff`` of commit 5c23d44 from a clean clone (release 1.0,
+       ``runs/release_1_0.rst``) gives SIGNOFF PASS at both levels (``ipt_bank_release_1_0``,
+       ``bled_ipt_release_1_0``) with every project check passing, and its layout equals the
+       second clean build's byte for byte at every stage; the layout of record is now the one
+       the committed flow makes
    * - T14
      - The top's ECO rounds name their edits by instance (round 4's clock delay ahead of
        ``u_update.u_port_gate.u_icg``) and react to one layout each; on a new layout they may do
@@ -347,10 +347,12 @@ run that decides each case until its result is recorded.
        the bank row to their port buffers are left untouched by the resizer, whose buffers
        legalization had moved into the channels.
      - Placed slack of the port paths, then the routed path in the run record.
-     - Partly fixed: placed slack +369 ps (``bled_ipt_onepass_1``), where the routed path still
+     - Fixed: placed slack +369 ps (``bled_ipt_onepass_1``), where the routed path still
        missed by 81 ps through six resizer buffers on the pin wire; with the wire left untouched
-       the path has no buffer and +262 ps on placement estimates of the global-routed database
-       (``bled_ipt_onepass_2``), not yet routed
+       the routed and extracted path of the release build is one pin wire (119.3 ps) and one
+       port buffer, +277.9 ps at SS (``upd_cmd_data[33]`` into ``u_update.port_key[33]``, run
+       ``bled_ipt_release_1_0``, ``runs/bled_ipt_release_1_0_port_paths.txt``), with no clock
+       edit named by instance
    * - T16
      - A clean ``make signoff`` took about 13.3 hours, longer than the machine can be counted on
        to run without a stop.
@@ -361,7 +363,8 @@ run that decides each case until its result is recorded.
      - The stage times of a clean ``make signoff`` (``build/schedule.csv``).
      - Fixed: the second clean build (commit 5f6eb3b) ran in 4 hours 3 minutes with at most 15
        threads at once; the bank on 14 threads took 62 min and the top's two ECO passes 66 min
-       (``runs/clean_build_2.rst``)
+       (``runs/clean_build_2.rst``); the release build (commit 5c23d44) in 3 hours 56 minutes
+       with every stage repeating exactly (``runs/release_1_0.rst``)
    * - T17
      - The one-pass top's output ports and pass-through run missed after routing: output buffers
        at the channel ends reached their pins around the crowded pin wires (up to 530 ps of
@@ -373,11 +376,14 @@ run that decides each case until its result is recorded.
        the router; the post-route ECO sizes, moves inward or line-buffers a port still over the
        limit; the pass-through repeaters are BUFx12f and stage 2 is clocked 5 to 35 ps late.
      - ``make -C flow/bled_ipt grt-report``, then the routed trial and sign-off.
-     - Partly fixed: no lookup or update output and no scan output over the slew limit after
+     - Fixed: no lookup or update output and no scan output over the slew limit after
        routing and one ECO pass, and the run across the die no longer the worst path
        (``bled_ipt_onepass_4``); the south input wires over the limit (up to 414 ps at SS) are
        routed again by the ECO at double spacing and are within the limit after it
-       (``bled_ipt_onepass_9``, ``runs/bled_ipt_onepass_7.rst``)
+       (``bled_ipt_onepass_9``, ``runs/bled_ipt_onepass_7.rst``); in the release build sign-off
+       finds no pin over the slew limit at any corner (worst ``pass_repeater_12415/A``, 299.2 ps
+       at SS), and the run across the die meets setup, since the top's worst setup path at
+       SS (+10.5 ps) is a lookup path (``bled_ipt_release_1_0``)
    * - T18
      - The post-route ECO of the one-pass top moved port register branches by delay buffers ahead
        of leaf buffers and by feeding branches one level higher. Each such edit changes the long
@@ -411,4 +417,5 @@ run that decides each case until its result is recorded.
      - ``tests/rob_sweep/run.sh`` at depths 14 and 24.
      - Fixed in the bench (commit 4b6471e): three moves at depth 14, four (46 cycles) at
        depth 24; ``tests/rob_sweep/run.sh`` passes at both depths, and the precondition still
-       fails on a bench forced to three moves at depth 24; not yet in a clean build
+       fails on a bench forced to three moves at depth 24; the sweep passes at both depths in
+       the release build's stage ``checks`` (``runs/release_1_0_checks.txt``)

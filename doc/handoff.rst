@@ -5,20 +5,16 @@ Bled-IPT is the NIC's remote-page translation table: a top level ``bled_ipt`` wi
 ``ipt_bank`` partitions on ASAP7, built for a 1.0 GHz core clock and a 100 MHz management clock.
 These notes are for the chip team that places the block.
 
-**Both levels are signed off.** The bank of record passes its sign-off (SIGNOFF PASS, 28 checks,
-run ``ipt_bank_signoff_7``). It is the bank placed again with its pins fixed and taken through two
-rounds of the post-route ECO (runs ``ipt_bank_eco_5`` and ``ipt_bank_eco_6``, commit 648cd44). The
-top of record is run 11 (commit aed1189) followed by four rounds of its post-route ECO (runs
-``bled_ipt_eco_1`` to ``bled_ipt_eco_4``, commits c5557a8, 7c0d17a, df0fd39 and aaccdea). The
-first three repaired on the last one's extraction and routed every signal wire again to zero
-router violations, and the third ended with flavour swaps that keep every wire. The fourth added
-a clock delay ahead of the update port's gate, a line buffer and 9 hold buffers, and routed only
-the 20 nets that they changed. Its sign-off (run ``bled_ipt_signoff_8``) gives SIGNOFF PASS, and
-flat timing across both levels is met in both modes at every corner, with +0.5 ps of setup at SS
-(see Open items for what is still short of the plan).
-Every figure below names the run it comes from. A top figure marked run 11 was measured before
-the ECO and has not been taken again on its result. The package of this layout was written by
-``make handoff`` with its view check, and its manifest is kept as ``runs/handoff_MANIFEST.txt``.
+**Release 1.0: both levels signed off from one clean build.** ``make signoff`` of commit
+5c23d44 from a clean clone with an empty build folder (``runs/release_1_0.rst``) built both
+levels with the committed one-pass flow and gave SIGNOFF PASS for the bank (run
+``ipt_bank_release_1_0``) and for the top (run ``bled_ipt_release_1_0``), with every project
+check passing. The bank is routed and repaired by one post-route ECO that routes only the nets it
+changes. The top is placed while the bank routes, on views written from the bank's clock tree,
+and from its clock tree on it is timed against the finished bank's views; one post-route ECO
+script, run a second time when the first pass leaves a miss, closes it. Every figure below names
+the run it comes from. The package was written by ``make handoff`` from that build, and its
+manifest is kept as ``runs/handoff_MANIFEST.txt``.
 
 Package
 -------
@@ -114,12 +110,10 @@ along the edge in um from the south-west corner.
      - 7.21 to 310.81
 
 The M7 buses sit over the two centre banks and the M5 controls in the middle channel, as
-``flow/bled_ipt/pins.tcl`` places them. The lists were read from the abstract of run
-``bled_ipt_route_4`` (run 9). The pins have not moved since. Run 11 placed them with the same
-script, its pin shapes are identical to run 9's, and the ECO does not touch them. The bank's 385
-signal pins are all on its south edge, on M3 and M5, between 24 and 63 um from its west edge.
-The bank of record was placed with every pin fixed at its shape in ``flow/ipt_bank/pins.txt``,
-and its abstract LEF is identical to the earlier bank's.
+``flow/bled_ipt/pins.tcl`` places them. The spans were read from the abstract LEF of the release
+build's package (``bled_ipt.lef``, run ``bled_ipt_release_1_0``). The bank's 385 signal pins are
+all on its south edge, on M3 and M5, between 24 and 63 um from its west edge, fixed at their
+shapes in ``flow/ipt_bank/pins.txt``, so the bank's abstract is known before its layout is done.
 
 Port budgets
 ------------
@@ -193,65 +187,47 @@ Clocks
 ------
 
 ``clk`` enters at the south centre and ``mgmt_clk`` at the north centre. Both trees are built and
-propagated in the views. The table gives the insertion delay from the clock pin in ps on the top
-of record (run ``bled_ipt_eco_4``), measured by ``make -C flow clock-report LEVEL=bled_ipt``
-without the SDC's derates.
+propagated in the views. The table gives the insertion delay from the clock pin in ps on the
+release build's top, measured by ``make -C flow clock-report LEVEL=bled_ipt`` without the SDC's
+derates (stage ``checks`` of run ``bled_ipt_release_1_0``).
 
 =======================================  =======  =======  =======
 Insertion (ps)                           SS       TT       FF
 =======================================  =======  =======  =======
-``clk`` at top registers, mean           601.1    455.2    371.5
-``clk`` at top registers, min to max     510-786  380-601  306-499
-``clk`` register skew                    275.8    221.5    192.9
-``clk`` at the eight bank clock pins     361.7    278.8    230.4
-``mgmt_clk`` at registers, mean          239.8    169.6    131.7
-Worst slew at a ``clk`` register pin     57.9     50.3     47.0
+``clk`` at top registers, mean           562.9    425.0    345.2
+``clk`` at top registers, min to max     509-718  383-554  311-460
+``clk`` register skew                    208.3    170.6    149.1
+``clk`` at the eight bank clock pins     316.7    244.1    201.8
+``mgmt_clk`` at registers, mean          251.2    177.4    137.8
+Worst slew at a ``clk`` register pin     58.6     49.7     46.9
+Worst slew at a ``clk`` buffer input     274.1    267.6    270.9
 =======================================  =======  =======  =======
 
 Each bank's clock pin is driven early, by about the bank's own insertion, so that the bank's
-registers and the top's meet across the crossbars. Inside the bank of record the registers are
-reached 246.9 ps after the clock pin at SS, 187.6 ps at TT and 155.1 ps at FF
-(``runs/ipt_bank_clock_report.txt``). The bank pins are reached 240.8 ps before the top's
-register mean at SS, so the bank registers sit 6 ps after the top's mean (10 ps at TT, 13 ps at
-FF). Run 11's tree had been built for the earlier bank, whose insertion was about 300 ps at SS,
-and with the bank of record its bank registers would have sat about 34 ps ahead of the top's.
+registers and the top's meet across the crossbars. Inside the bank the registers are reached
+247.2 ps after the clock pin at SS, 187.9 ps at TT and 155.4 ps at FF (the bank's clock report in
+the same stage). The bank registers therefore sit 1.0 ps after the top's register mean at SS,
+7.0 ps after it at TT and 12.0 ps at FF.
 
-The post-route ECO trims the routed tree (``flow/bled_ipt/eco_clock.tcl``). It first splits every
-leaf whose slowest register pin is over 62 ps of slew at SS, and gives a lone far register its
-own copy of the leaf buffer. It then adds delay buffers to the bank branch until the banks'
-registers, taken as the clock pin arrival plus the slow view's insertion delay, lie within 20 ps
-of the top's register mean. Last, each branch of port registers (its clock gate, or else its leaf
-buffer) gets a delay buffer or is fed one level higher until its registers lie within 30 ps of
-the mean. The 30 ps is set by design and leaves 20 ps of sign-off's 50 ps for the new routing.
-The port registers are those on the ``func`` mode's port paths, so the chains' first and last
-flops no longer count now that the scan ports are cut. One of them stood 85.5 ps from the mean
-at SS in run 11.
+The top's clock-tree stage builds the tree on the finished bank's views and balances it there
+(``flow/bled_ipt/post_cts.tcl``, ``clock_balance.tcl``): the bank branch gets delay buffers until
+the banks' registers, taken as the clock pin arrival plus the slow view's insertion, lie near the
+top's register mean; slow leaves are split; and the branches of the port registers are moved
+toward the mean. The one post-route ECO (``flow/bled_ipt/route_eco.tcl``) finds its clock edits
+by query on the routed top: it splits every leaf whose register pins are slow, and moves a port
+register branch that routing left off the mean by shedding a delay buffer above it, feeding it
+from an earlier clock net nearby, or adding a delay behind its leaf buffer, so that the long
+clock nets above a branch keep their wires. The port registers are those on the ``func`` mode's
+port paths.
 
-The first round's own log gives the result. The branches ended at most 35.9 ps from the mean on
-the stage's estimates, and after the new routing its extracted timing (with the 5% derate) read:
-
-.. code-block:: text
-
-   ECO clock report: register mean 628.4 ps, 1622 port registers from -34.5 to 34.0 ps of it, worst u_pass_through.pt_out_data[412]$_DFF_P_/CLK
-
-The second round gave the level-1 clock nets of lookup port 0's fourteen reorder entries, which
-drove 19 to 33 leaf buffers spread over up to 170 um with up to 255 ps of slew at SS, one more
-level of buffers. That did not bring their registers forward: the latest register at SS moved
-from 740.6 to 784 ps, and the register skew from 234.0 to 275.7 ps (``runs/bled_ipt_eco_2.rst``).
-The entries' registers are spread along the band, which only a new placement changes. The third
-round made no clock edit; its flavour swaps gave three leaf buffers of ``u_update``'s port
-registers a slower flavour. The fourth put one BUFx4 ahead of ``u_update.u_port_gate``'s clock
-pin, which clocks the update port's input registers about 24 ps later at SS: the
-``upd_cmd_data`` inputs run about 500 ps of repeaters from the south edge to the update unit,
-and those registers had stood 9 to 21 ps before the register mean. This is useful skew within
-the port budgets' rule, and it takes hold margin from those inputs (9 hold buffers).
-
-Sign-off (run ``bled_ipt_signoff_8``) puts every one of the 1,622 port registers within 28.1 ps
-of the mean at SS, 23.9 ps at TT and 21.6 ps at FF, against 85.5 ps at SS in run 11 and the
-limit of 50 ps, and the worst register clock pin at 50.3 ps at TT, against 85.3 ps in run 11 and
-the limit of 60 ps. Inner clock buffers are driven more slowly, up to 206.1 ps at SS at
-``clk_leaf_split_377/A``. That is under the design's 320 ps limit, and the SDC sets no separate
-limit on clock paths.
+Sign-off (run ``bled_ipt_release_1_0``) puts every one of the 1,622 port registers on ``clk``
+within 39.7 ps of the mean at SS, 36.2 ps at TT and 33.8 ps at FF, against the limit of 50 ps,
+and the worst register clock pin at 49.7 ps at TT, against the limit of 60 ps. Inner clock
+buffers are driven more slowly: the worst, ``clk_leaf_split_77/A``, sees 274.1 ps at SS, under the
+design's 320 ps limit (the SDC sets no separate limit on clock paths). Its net, a level of lookup
+port 0's fourth entry clock, runs from one BUFx8 over about 150 um to three leaf buffers: lookup
+port 0's entry registers stand spread along the band, which is also the cause of the register
+skew of 208.3 ps at SS (see Open items).
 
 Resets and the register port
 ----------------------------
@@ -282,14 +258,14 @@ synchronizers and the held data they qualify. The chip needs no constraint of it
 Pass-through
 ------------
 
-The 576-bit bus has two flop stages and no function. In run 11 stage 1 stands 8.3 to 10.0 um
-from the west edge, and stage 2 461.5 to 463.3 um from it, which is 13.8 to 15.6 um inside the
-east edge (cell origins, read from the shapes of the final database). Run 9 had them within
-1 um of these places. Each bit runs east on M6 over both bank rows. The value at
+The 576-bit bus has two flop stages and no function. In the release build stage 1 stands 8.3 to
+10.0 um from the west edge, and stage 2 460.9 to 463.4 um from it, which is 13.7 to 16.1 um
+inside the east edge (cell origins, read from the final database of run
+``bled_ipt_release_1_0``). Each bit runs east on M6 over both bank rows. The value at
 ``pt_out_data`` is the value at ``pt_in_data`` two ``clk`` edges earlier, with no reset and no
 clock gate, so the latency holds through either reset. The bench measures it at exactly 2 cycles
-(``FIGURE passthrough_latency``, run ``test=passthrough``, commit 18d55ca). In shift mode both
-stages are on the top's scan chains.
+(``FIGURE passthrough_latency``, ``test=passthrough`` in sign-off's bench of run
+``bled_ipt_release_1_0``). In shift mode both stages are on the top's scan chains.
 
 Power
 -----
@@ -307,43 +283,43 @@ bump given as five points 4 um apart along its strap.
      - Value
      - Run
    * - Power of the top, workload at TT
-     - 203.3 mW, each bank counted at 20.91 mW
-     - ``bled_ipt_signoff_6``
+     - 201.7 mW, each bank counted at 20.91 mW
+     - ``bled_ipt_release_1_0``
    * - Power of a bank alone, its own workload at TT
-     - 38.11 mW
-     - ``ipt_bank_signoff_7``
+     - 38.1 mW
+     - ``ipt_bank_release_1_0``
    * - ``VDD`` drop, top with banks
      - 1.81% (12.7 mV at ``u_bank2``, 287.7, 65.5 um), limit 2.5%
-     - ``bled_ipt_signoff_6``
+     - ``bled_ipt_release_1_0``
    * - ``VSS`` drop, top with banks
-     - 1.785% (12.5 mV at ``u_bank2``, 287.5, 65.5 um), limit 2.5%
-     - ``bled_ipt_signoff_6``
+     - 1.78% (12.4 mV at ``u_bank2``, 287.5, 65.5 um), limit 2.5%
+     - ``bled_ipt_release_1_0``
    * - Drop inside a bank, ``VDD`` and ``VSS``
      - 0.23% and 0.22%, limit 0.5%
-     - ``ipt_bank_signoff_7``
+     - ``ipt_bank_release_1_0``
 
 In the top's analysis each bank draws 20.91 mW: six SRAMs at the specification's 3 mW per macro
-at full read rate, and 2.91 mW of logic from the earlier bank's power run. The logic of the bank
-of record draws 3.09 mW on the same workload (38.11 mW, of which 35.02 mW in its SRAMs). The
-drop maps are ``runs/bled_ipt_drop_VDD.png`` and ``runs/ipt_bank_drop_VDD.png`` with their
-``VSS`` twins.
+at full read rate, and 2.91 mW of logic from an earlier bank's power run. The bank's own logic
+draws about 3.1 mW on its workload (38.1 mW, of which about 35.0 mW in its SRAMs), so the top's
+figure counts each bank about 0.2 mW low. The drop maps ``runs/bled_ipt_drop_VDD.png`` (run
+``bled_ipt_signoff_8``) and ``runs/ipt_bank_drop_VDD.png`` (run ``ipt_bank_signoff_5``), with
+their ``VSS`` twins, were drawn on earlier layouts of the same grids.
 
 Cells, scan and clock gating
 ----------------------------
 
 The audit (``scripts/audit_cells.tcl``), the scan report (``scripts/scan_report.tcl``) and the
-gating report (``scripts/gating_report.tcl``) ran on the final databases of the top after its
-first ECO round (run ``bled_ipt_eco_1``) and of the bank of record (run ``ipt_bank_eco_6``); the
-audit ran again after the fourth round (run ``bled_ipt_eco_4``). The ECO rounds add clock, repair
-and hold cells to the top but no register, and leave the chains' order as it was.
+gating report (``scripts/gating_report.tcl``) ran on the final databases of both levels in
+``make handoff`` of the release build (run ``bled_ipt_release_1_0`` and ``ipt_bank_release_1_0``),
+and their outputs are in the package.
 
 =======================================  ====================  ====================
 Figure                                   Top                   Bank
 =======================================  ====================  ====================
-Final cells                              43,932 without fill,  17,274 without fill
-                                         taps and banks
+Final cells                              41,318 without fill,  17,247 without fill
+                                         taps and banks        and taps
 Cells outside the approved list          0                     0
-SLVT share (limit 28%)                   2.0%                  5.5%
+SLVT share (limit 28%)                   1.7%                  5.5%
 Flops on a scan chain                    7,508 of 7,516        3,428 of 3,428
 Chains (length)                          8 of 927 or 928 on    4 of 857
                                          ``clk``, 1 of 86 on
@@ -360,8 +336,8 @@ The eight flops off the chains are the stages of the two reset synchronizers and
 handshake synchronizers, which stay plain flops by design (``test_mode`` bypasses the reset
 ones). Every chain's links were traced in the database and match the stitcher's order. Shift
 through all 41 chains of the final netlists passes, and a copy with one chain broken fails on
-that chain (``make -C flow/bled_ipt scan scan-broken``, after ``bled_ipt_eco_4``). The bank's four chains pass the
-same test on the bank of record.
+that chain (``make -C flow/bled_ipt scan scan-broken`` in the stage ``checks``); the bank's four
+chains pass the same test and its broken copy fails.
 
 Full clock gating is asked for, and the plan sets no share below it. Of the top's 1,476 ungated
 registers, 1,152 are the pass-through stages (no valid, so nothing to gate), 8 are synchronizer
@@ -369,13 +345,15 @@ stages and 223 load every cycle. Without the pass-through the top is 94.9% gated
 93 top and 78 bank registers have an enable after synthesis but no gate: the reorder-buffer head
 and tail pointers, the update queue pointers, the handshake levels and, in the bank, the
 relocation engine's step and write registers, the error-injection settings and the clear
-address. They are findings, listed by name in ``runs/bled_ipt_gating.txt`` and
-``runs/ipt_bank_gating.txt``.
+address. They are findings, listed by name in the package's gating reports
+(``bled_ipt_gating.txt``, ``ipt_bank_gating.txt``) and counted in ``signoff/pending``.
 
 Targets and measured results
 ----------------------------
 
-Each figure names the run it was measured in.
+Each figure names the run it was measured in. ``bled_ipt_release_1_0`` and
+``ipt_bank_release_1_0`` are the two levels of the release build; their own checks ran in its
+stage ``checks``.
 
 .. list-table::
    :header-rows: 1
@@ -386,46 +364,47 @@ Each figure names the run it was measured in.
      - Measured, run
    * - Sustained lookups per cycle
      - at least 1.8
-     - 1.868 on the RTL at ``ROB_DEPTH`` 14, 1.988 at 24 (``test=workload``, 18d55ca;
-       ``tests/rob_sweep``, 92c5c48)
+     - 1.868 at ``ROB_DEPTH`` 14 (``FIGURE lookups_per_cycle``, sign-off bench of
+       ``bled_ipt_release_1_0``); 1.988 at depth 24 (``tests/rob_sweep``, stage ``checks``)
    * - Lookup latency without contention
      - at most 12 cycles
-     - 11 (``test=latency``, 18d55ca)
+     - 11 (sign-off bench of ``bled_ipt_release_1_0``)
    * - Pass-through latency
      - exactly 2 cycles
-     - 2 (``test=passthrough``, 18d55ca)
+     - 2 (sign-off bench of ``bled_ipt_release_1_0``)
    * - Top outline
      - rectangular, 1.5:1
-     - 477.09 x 318.06 um (``bled_ipt_grt_1``)
+     - 477.09 x 318.06 um (``bled_ipt_release_1_0``)
    * - Channels between partitions
      - at most 12 um
-     - 11.98 um (``bled_ipt_grt_1``)
+     - 11.98 um (``bled_ipt_grt_1``; the floorplan has not changed since)
    * - Setup at 1.0 GHz, SS
      - WNS 0
-     - bank +1.2 ps (``ipt_bank_signoff_7``); top +2.2 ps (``bled_ipt_signoff_8``); flat
-       +0.5 ps (``runs/bled_ipt_flat_timing.txt``)
+     - bank +12.6 ps (``ipt_bank_release_1_0``); top +10.5 ps (``bled_ipt_release_1_0``);
+       flat +8.5 ps (stage ``checks``)
    * - Hold, FF
      - WNS 0
-     - bank +9.1 ps; top +8.5 ps at FF, +18.3 ps at TT (``bled_ipt_signoff_8``); flat
-       +6.0 ps at FF
+     - bank +6.2 ps; top +10.1 ps at FF, +10.8 ps at TT, +10.0 ps at SS
+       (``bled_ipt_release_1_0``); flat +10.1 ps at FF, +8.1 ps at SS
    * - Port-register skew, SS
      - at most 50 ps
-     - bank 16.4 ps; top 28.1 ps (``bled_ipt_signoff_8``)
+     - bank 15.3 ps; top 39.7 ps (``bled_ipt_release_1_0``)
    * - Register clock-pin slew, TT
      - at most 60 ps
-     - bank 43.5 ps; top 50.3 ps (``bled_ipt_signoff_8``)
+     - bank 43.8 ps; top 49.7 ps (``bled_ipt_release_1_0``)
    * - Cells outside the list, SLVT share
      - 0, at most 28%
-     - 0 and 0; bank 5.5%, top 2.0% (``bled_ipt_eco_4``)
+     - 0 and 0; bank 5.5%, top 1.7% (package audits)
    * - Static drop
      - 0.5% bank, 2.5% top
-     - bank 0.23% and 0.22%; top 1.81% and 1.785% (``bled_ipt_signoff_8``)
+     - bank 0.23% and 0.22%; top 1.81% and 1.78% (``bled_ipt_release_1_0``)
    * - Detailed-route violations, top
      - 0
-     - 0, and routing, LVS and DRC pass (``bled_ipt_signoff_8``)
+     - 0, and routing, LVS and DRC pass (``bled_ipt_release_1_0``)
    * - Full sign-off
      - SIGNOFF PASS
-     - bank SIGNOFF PASS (``ipt_bank_signoff_7``); top SIGNOFF PASS (``bled_ipt_signoff_8``)
+     - bank SIGNOFF PASS (``ipt_bank_release_1_0``); top SIGNOFF PASS
+       (``bled_ipt_release_1_0``)
 
 Known limits of the views
 -------------------------
@@ -436,22 +415,24 @@ Known limits of the views
   with ``scan_en`` free, and the top's with ``scan_en`` at 0 but without the cut, while the scan
   cells' SI arcs do not depend on ``scan_en``. A chip that reads the views without cutting the
   scan ports will see setup misses on them that do not exist in function.
-* A Liberty view leaves out every path inside its level. In run 11, flat timing across both
-  levels (``make -C flow flat-timing``) read setup 16 ps worse at SS than the top's sign-off on
-  the bank's views (-90.5 against -74.6 ps). On the third ECO round's result flat timing read
-  3.1 ps worse than sign-off at the same endpoint (-20.3 against -17.2 ps), and on the fourth's
-  1.7 ps worse (+0.5 against +2.2 ps).
-* The slow view of run 9's top gave ``clk`` a maximum clock-tree path of 335 ps, below its
-  minimum of 541 ps. The views of the layout of record (``make handoff`` after
-  ``bled_ipt_eco_4``) are in order at every corner: 488 to 778 ps at SS, 364 to 596 ps at TT and
-  295 to 495 ps at FF.
+* A Liberty view leaves out every path inside its level. On the release build, flat timing
+  across both levels (``make -C flow flat-timing``) read setup 2.0 ps worse at SS than the top's
+  sign-off on the bank's views (+8.5 against +10.5 ps) and hold 1.9 ps worse at SS (+8.1
+  against +10.0 ps); at FF both read +10.1 ps.
+* The top's views give ``clk`` a clock-tree path of 484 to 764 ps at SS, 367 to 589 ps at TT and
+  299 to 488 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the package's
+  views).
 * ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain input pins. The view check matches
   supplies by name only.
+* Each view is written in a session of its own corner, and from the SDC without port drivers,
+  since with several corners loaded the fast view took the slow clock-to-output, and a driving
+  cell on the clock port is counted into every arc.
 
 Open items
 ----------
 
-These misses of the top of record and its bank matter most for the chip:
+These misses of the release build matter most for the chip; ``signoff/pending`` lists them with
+their causes.
 
 .. list-table::
    :header-rows: 1
@@ -459,22 +440,15 @@ These misses of the top of record and its bank matter most for the chip:
 
    * - Item
      - State
-   * - Top setup margin
-     - +2.2 ps at SS in sign-off and +0.5 ps in flat timing, on ``upd_cmd_data`` into
-       ``u_update.port_key``: these inputs cross about 500 ps of repeaters from the pins on the
-       south edge to the update unit after the port budget's 400 ps, and their registers are
-       clocked about 24 ps late at SS to take it. An input budget under 400 ps on
-       ``upd_cmd_data`` at the chip would fail them. Hold passes at every corner.
-   * - Top signal slew
-     - No pin over 0.32 ns; the worst is ``upd_sts_data[7]`` at 316.8 ps at SS
-       (``bled_ipt_signoff_8``).
    * - Top register skew and hold buffers
-     - Register skew is 275.8 ps at SS: lookup port 0's reorder-entry registers are spread along
-       the band and come up to 185 ps after the mean; only a new placement changes that. About
-       6,930 hold buffers, against the plan's 1,500, most on the pass-through stage 1 inputs.
-   * - Bank setup margin
-     - +1.2 ps at SS on a command key input, a path that each new routing has moved by tens of
-       picoseconds.
+     - Register skew is 208.3 ps at SS: lookup port 0's reorder-entry registers are spread
+       along the band, and one BUFx8 drives about 150 um of one entry's clock, whose buffer
+       inputs see up to 274.1 ps of slew at SS (within the design's 320 ps). About 4,900 hold
+       buffers, against the plan's 1,500, most on the pass-through stage 1 inputs and on scan
+       hops between branches.
+   * - Top signal slew
+     - No pin over 0.32 ns; the worst is ``pass_repeater_12415/A`` at 299.2 ps at SS
+       (``bled_ipt_release_1_0``).
    * - Clock gating
      - 93 top and 78 bank registers have an enable but no gate.
 
@@ -485,10 +459,10 @@ The package builds from a checkout with the installed tools:
 
 .. code-block:: text
 
-   make bank        # bank to GDS through both ECO rounds, its views, scan shift and audit
-   make top         # top to GDS through its ECO, and its views (builds the bank first)
+   make signoff     # both levels in one pass, their sign-off and the project's own checks
    make handoff     # top's views again, then build/handoff with its MANIFEST
 
+``make bank`` and ``make top`` build a level alone (``make top`` builds the bank first).
 ``make handoff`` stops when any view or layout file of either level is missing, when the views
 disagree with the LEF, or when the view check passes a broken copy of the top's views. The
 collection alone runs as ``make handoff-manifest``, and ``HANDOFF``, ``HANDOFF_TOP`` and

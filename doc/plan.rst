@@ -803,19 +803,19 @@ has changed.
    * - Step
      - Stages
      - Threads
-     - Wall time in the second clean build (commit 5f6eb3b)
+     - Wall time in the release build (commit 5c23d44)
    * - 1
      - Bank to its clock tree, early views
      - 6
-     - 8 min
+     - 7 min
    * - 2
      - Bank to its views and checks, beside the top's synthesis and placement
      - 14 + 1
-     - bank 62 min; the top's placement on 1 thread 10 min beside it
+     - bank 58 min; the top's placement on 1 thread 9 min beside it
    * - 3
      - Bank sign-off, beside the top's clock tree and global route
      - 6 + 8
-     - bank sign-off 27 min, top clock tree and global route 23 min
+     - bank sign-off 22 min, top clock tree and global route 20 min
    * - 4
      - Top detailed route
      - 14
@@ -823,19 +823,20 @@ has changed.
    * - 5
      - Top finish, then its ECO (14) and views
      - 8, 14, 8
-     - finish 1.5 min, two ECO passes 66 min, views 1.5 min
+     - finish 1.5 min, two ECO passes 66 min, views 1.6 min
    * - 6
      - Top sign-off (9) beside our own checks (6)
      - 9 + 6
-     - sign-off 39 min, checks 31 min
+     - sign-off 40 min, checks 32 min
 
-The second clean build (``runs/clean_build_2.rst``, ``build/schedule.csv`` of that run) took 4
-hours 3 minutes from an empty build folder. The first (commit 10b99ea, ``runs/clean_build_1.rst``)
-measured steps 1 and 2 with the bank on 6 threads (130 min) and was stopped at the top's
-clock-tree stage, which had begun with a second synthesis of the top: ``bank-views`` had written
-the early views again at the end of the bank stage, and the flow redoes the top's synthesis
-whenever a view is newer than its result. The early views are now written again only when the
-content of what they are made from changes.
+The release build (``runs/release_1_0.rst``, ``build/schedule.csv`` of that run) took 3 hours
+56 minutes from an empty build folder, and the second clean build (commit 5f6eb3b,
+``runs/clean_build_2.rst``) of the same flow 4 hours 3 minutes. The first (commit 10b99ea,
+``runs/clean_build_1.rst``) measured steps 1 and 2 with the bank on 6 threads (130 min) and was
+stopped at the top's clock-tree stage, which had begun with a second synthesis of the top:
+``bank-views`` had written the early views again at the end of the bank stage, and the flow
+redoes the top's synthesis whenever a view is newer than its result. The early views are now
+written again only when the content of what they are made from changes.
 
 Size estimate
 -------------

@@ -256,4 +256,17 @@ clock-report:
 		CLOCK_OUT=$(CLOCK_OUT)/clock_report_$(corner).txt \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT)/scripts/clock_report.tcl &&) true
 
-.PHONY: flat-timing clock-report
+# Worst setup path from each input group of the routed top, at one corner, for the run records:
+# make -C flow port-paths (output in build/bled_ipt/port_paths_SS.txt)
+PATHS_CORNER ?= SS
+PATHS_FROM ?= upd_cmd_data* upd_cmd_valid lk0_req_* lk1_req_* pt_in_data*
+PATHS_OUT ?= $(BUILD)/bled_ipt/port_paths_$(PATHS_CORNER).txt
+
+port-paths:
+	@PATHS_DESIGN=$(BUILD)/bled_ipt/final.odb PATHS_SPEF=$(BUILD)/bled_ipt/final.spef \
+		PATHS_SDC=$(PROJECT)/constraints/bled_ipt.sdc PATHS_MODE=func PATHS_CORNER=$(PATHS_CORNER) \
+		PATHS_LIBS="$(CORNER_LIBS_$(PATHS_CORNER)) $(CLOCK_BANK_VIEWS)/ipt_bank_$(CORNER_VIEW_$(PATHS_CORNER)).lib" \
+		PATHS_FROM="$(PATHS_FROM)" PATHS_OUT=$(PATHS_OUT) \
+		openroad -no_init -no_splash -threads 1 -exit $(PROJECT)/scripts/port_paths.tcl
+
+.PHONY: flat-timing clock-report port-paths

@@ -74,3 +74,7 @@ ipt_bank_clean_2,5f6eb3b,signoff,12.6,0.0,6.2,0,0,2823
 bled_ipt_clean_2,5f6eb3b,eco,-0.1,-0.1,-0.2,0,0,
 bled_ipt_clean_2,5f6eb3b,eco2,10.5,0.0,10.7,0,0,
 bled_ipt_clean_2,5f6eb3b,signoff,10.5,0.0,10.0,0,0,7427
+ipt_bank_release_1_0,5c23d44,signoff,12.6,0.0,6.2,0,0,2823
+bled_ipt_release_1_0,5c23d44,eco,-0.1,-0.1,-0.2,0,0,
+bled_ipt_release_1_0,5c23d44,eco2,10.5,0.0,10.7,0,0,
+bled_ipt_release_1_0,5c23d44,signoff,10.5,0.0,10.0,0,0,7427
