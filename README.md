@@ -8,32 +8,23 @@ up to 32 moves, and a register port on its own clock controls the table. A 576-b
 bus crosses the block in two flop stages. The block is built on ASAP7 with the yield-approved
 cell list at 1.0 GHz.
 
-**Status: both levels built in one pass from a clean clone; not yet signed off from it, and
-not released.** The second
-`make signoff` from a clean clone with an empty build folder (commit 5f6eb3b,
-`runs/clean_build_2.rst`) built both levels with the one-pass flow in 4 hours 3 minutes on this
-machine, with at most 15 threads at once. The bank gives SIGNOFF PASS with 29 checks (run
-`ipt_bank_clean_2`: setup +12.6 ps at SS, hold +6.2 ps at FF). The top passes 29 checks of its
-sign-off (run `bled_ipt_clean_2`: setup +10.5 ps at SS, hold +10.0 ps at FF, every port register
-within 39.7 ps of the mean, register clock-pin slew 49.7 ps at TT, no pin over the slew limit,
-DRC, LVS, IR drop, power, equivalence, bench and mutants passing) and fails `record` alone: the
-top's figures in `runs/signoff.csv` were those of the old top of record, whose wire length lies
-7.6% from this layout's. `runs/signoff.csv` now holds this layout's figures, written by
-`signoff run --record` on that build. Of the project's own checks, all pass on that build (scan
-shift through every chain and the broken chains, scan isolation and its broken copy, clock
-reports, flat timing across both levels in both modes at every corner, cell audit, four-state
-reset) but the reorder-buffer sweep, whose backpressure run at `ROB_DEPTH` 24 fails on a
-precondition of the bench: its twin-release case holds a bank with a three-move insert for 40
-cycles, too short to fill 24-entry reorder buffers. The case now builds a chain of as many moves
-as the configured depth needs (commit 4b6471e: three at depth 14, where the bench runs as before,
-four at depth 24), and the sweep passes at both depths on the RTL (`tests/rob_sweep/run.sh`,
-1.868 and 1.988 lookups per cycle). With both, `signoff run --release` of the current configuration on that build's layout gives
-SIGNOFF PASS for the top with 30 checks (`runs/bled_ipt_clean_2_release_check.txt`), a check of
-the release bars on that layout and not a clean build of one commit. So no `make signoff` has yet passed in full, and release 1.0 is to be made from a clean build of
-a commit that carries the renewed figures and the bench's fix (see Release). Still short of the
-plan, and listed in `signoff/pending`: about 4,900 hold buffers in the top against 1,500, register
-skew of 208.3 ps at SS (lookup port 0's entry registers spread along the band), and registers with
-an enable but no clock gate.
+**Status: release 1.0 (tag `v1.0`, commit 5c23d44), signed off at both levels from one clean
+build.** `make signoff` of commit 5c23d44 from a clean clone with an empty build folder
+(`runs/release_1_0.rst`) built both levels with the one-pass flow in 3 hours 56 minutes on this
+machine, with at most 15 threads at once, and ended with status 0: the bank gives SIGNOFF PASS
+with 29 checks (run `ipt_bank_release_1_0`: setup +12.6 ps at SS, hold +6.2 ps at FF) and the top
+SIGNOFF PASS with 30 checks (run `bled_ipt_release_1_0`: setup +10.5 ps at SS, hold +10.1 ps at FF
+and +10.0 ps at SS, every port register within 39.7 ps of the mean, register clock-pin slew
+49.7 ps at TT, no pin over the slew limit, DRC, LVS, IR drop, power, equivalence, bench, mutants
+and `record` passing). Every project check passes on that build: scan shift through every chain
+and the broken chains, scan isolation and its broken copy, clock reports, flat timing across both
+levels in both modes at every corner, cell audit, four-state reset and the reorder-buffer sweep
+at depths 14 and 24. `signoff run --release` on each level of that build gives SIGNOFF PASS (bank 29 checks, top 30 checks, both marked as release runs). The build's databases, views and final layouts equal those
+of the second clean build byte for byte at every stage (GDS equal by `strmcmp`), so the flow
+repeats exactly at its fixed thread counts. Still short of the plan, and listed in
+`signoff/pending`: about 4,900 hold buffers in the top against 1,500, register skew of 208.3 ps
+at SS (lookup port 0's entry registers spread along the band), and registers with an enable but
+no clock gate.
 
 The one-pass flow: the bank's post-route ECO is one round that routes only the nets it changes
 (run `ipt_bank_eco_7`). The top is placed while the bank routes, on views written from the bank's
@@ -45,14 +36,15 @@ that leave the long clock nets above them as they are, routes the south input wi
 slew limit again at double spacing, and repairs setup with 50 ps of margin and hold with 12 ps,
 since routing takes back about 48 ps of the setup that the repair reads on estimates. The trials
 that led there are in `runs/bled_ipt_onepass_1.rst`, `runs/bled_ipt_onepass_3.rst` and
-`runs/bled_ipt_onepass_7.rst`. The clean build's databases before the top's ECO are byte for
-byte those of the development trials (`runs/clean_build_2.rst`, Repeatability).
+`runs/bled_ipt_onepass_7.rst`. The clean builds' databases before the top's ECO are byte for
+byte those of the development trials (`runs/clean_build_2.rst`, Repeatability), and the release
+build's equal the second clean build's through the ECO (`runs/release_1_0.rst`).
 
 The older top of record (run 11 after four ECO rounds, commit aaccdea, SIGNOFF PASS in
 `bled_ipt_signoff_8`) was placed on the views of an earlier bank and closed by rounds that each
 reacted to the last one's result; no committed flow makes it, and its records stay in `runs/`.
 
-![Routed top of the second clean build (commit 5f6eb3b) after its post-route ECO: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
+![Routed top after its post-route ECO, the layout of the second clean build (commit 5f6eb3b) and of release 1.0, which equal each other: eight banks in two rows facing the central band](runs/bled_ipt_route.png)
 
 ## Targets and measured results
 
@@ -63,54 +55,64 @@ timing and power are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sustained lookups per cycle (one insert every 64 cycles) | at least 1.8 | 1.868 (RTL, ROB_DEPTH 14) | 18d55ca, `signoff --only bench`, run `test=workload` |
-| Workload on the RTL at ROB_DEPTH 24 | at least 1.8 | 1.988, and the backpressure run at depth 24 passes | 4b6471e, `tests/rob_sweep/run.sh` (it failed in the second clean build, commit 5f6eb3b, on the bench's precondition) |
+| Sustained lookups per cycle (one insert every 64 cycles) | at least 1.8 | 1.868 (ROB_DEPTH 14, the bench's `FIGURE lookups_per_cycle` in sign-off) | 5c23d44, run `bled_ipt_release_1_0` |
+| Workload on the RTL at ROB_DEPTH 24 | at least 1.8 | 1.988 (1.9877), and the backpressure run at depth 24 passes | 5c23d44, `tests/rob_sweep/run.sh` in stage `checks` of the release build (`runs/release_1_0_checks.txt`) |
 | Throughput model, ROB_DEPTH 14 / 16 / 24 | at least 1.8 | 1.947 / 1.971 / 1.999 | 6696209, `make -C model throughput` |
-| Lookup latency without contention | at most 12 cycles | 11 | 18d55ca, run `test=latency` |
-| Pass-through latency | exactly 2 cycles | 2 | 18d55ca, run `test=passthrough` |
+| Lookup latency without contention | at most 12 cycles | 11 | 5c23d44, run `bled_ipt_release_1_0` (bench `test=latency`) |
+| Pass-through latency | exactly 2 cycles | 2 | 5c23d44, run `bled_ipt_release_1_0` (bench `test=passthrough`) |
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
 | Coverage, top bench | 90% of lines and branches | 100% and 100% (951 lines, 382 branches) | 4e030c9, run `bled_ipt_signoff_1` (function part) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% and 100% | 4e030c9, run `bled_ipt_signoff_1` (function part) |
-| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,247 final with fill excluded | 5f6eb3b, run `ipt_bank_clean_2` and the audit of its `bank` stage |
-| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 41,318 placed after the post-route ECO of the second clean build (about 4,900 hold buffers; fill, taps and the banks not counted) | 5f6eb3b, runs `bled_ipt_clean_2` (sign-off `size`) and `make checks` of that build (audit) |
+| Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 14,940 synthesized, 17,247 final with fill excluded | 5c23d44, run `ipt_bank_release_1_0` and the audit of its `bank` stage |
+| Top cells | about 26,500 synthesized (planned, measured at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 26,294 synthesized, 41,318 placed after the post-route ECO (about 4,900 hold buffers; fill, taps and the banks not counted) | 5c23d44, run `bled_ipt_release_1_0` (sign-off `size`) and its stage `checks` (audit) |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
 | Top outline | rectangular, 1.5:1, at most 152,000 um2 | 477.09 x 318.06 um (151,743 um2), band 56.16 um | 4e030c9, run `bled_ipt_grt_1` |
 | Channels between partitions | at most 12 um | 11.98 um | 4e030c9, run `bled_ipt_grt_1` |
-| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain at each level | 5f6eb3b, `make checks` of the second clean build (`runs/clean_build_2_checks.txt`) |
-| Bank setup at 1.0 GHz, SS | WNS 0 | +12.6 ps (sign-off of both clean builds, one-round ECO, the same layout) | 10b99ea, run `ipt_bank_clean_1`; 5f6eb3b, run `ipt_bank_clean_2` |
-| Bank hold, FF | WNS 0 | +6.2 ps (sign-off of both clean builds) | 10b99ea, run `ipt_bank_clean_1`; 5f6eb3b, run `ipt_bank_clean_2` |
-| Bank clock skew and mean insertion, SS / TT / FF | | 35.9 / 27.7 / 24.5 ps, 247.2 / 187.9 / 155.4 ps at the registers | 5f6eb3b, `make checks` of the second clean build (`runs/clean_build_2_checks.txt`) |
-| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 5f6eb3b, run `ipt_bank_clean_2` |
-| Top setup at 1.0 GHz, SS | WNS 0 (aim +10 ps) | +10.5 ps (sign-off, banks by their views), lookup port 0's entry into `u_scheduler0.oldest_bank`; TT +193.9 ps, FF +264.5 ps; the old top of record had +2.2 ps (`bled_ipt_signoff_8`) | 5f6eb3b, run `bled_ipt_clean_2` |
-| Top hold, FF and TT | WNS 0 (aim +5 ps at FF) | +10.1 ps at FF, +10.8 ps at TT, +10.0 ps at SS (sign-off, func and shift) | 5f6eb3b, run `bled_ipt_clean_2` |
-| Top global-route overflow | 0 | 0 after extra iterations | 5f6eb3b, stage `top-clock-tree` of the second clean build |
-| Top detailed-route violations | 0 | 0 after detailed routing and after each of the two ECO passes, which routed only the nets they changed; sign-off routing and LVS pass | 5f6eb3b, run `bled_ipt_clean_2` |
-| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 208.3 / 170.6 / 149.1 ps, 562.9 / 425.0 / 345.2 ps at the registers; port registers within 39.7 / 36.2 / 33.8 ps of the mean, register clock-pin slew 49.7 ps at TT, sign-off `clocks` passes; clock buffer inputs up to 274.1 ps at SS (`clk_leaf_split_77/A`, within the design's 320 ps); bank clock pins at 316.7 / 244.1 / 201.8 ps | 5f6eb3b, run `bled_ipt_clean_2` and `make checks` of that build (`runs/clean_build_2_checks.txt`) |
-| Cells outside the approved list | 0 per level | 0 (bank, 17,247 cells; top after its post-route ECO, 41,318 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 5f6eb3b, audits of the `bank` and `checks` stages of the second clean build |
-| SLVT share | at most 28% per level | bank 5.5% (954 cells), top 1.7% (717 cells), final | 5f6eb3b, audits of the `bank` and `checks` stages of the second clean build |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.78% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_8`, the same grid), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 5f6eb3b, runs `ipt_bank_clean_2` and `bled_ipt_clean_2` |
-| Power, workload at TT | | bank 38.1 mW on its own workload; top 201.7 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 5f6eb3b, runs `ipt_bank_clean_2` and `bled_ipt_clean_2` |
-| Flat timing across the levels | WNS 0 | setup +8.5 / +191.0 / +256.2 ps at SS / TT / FF in func (bank boundary +8.5 ps at SS), hold +8.1 / +13.7 / +10.1 ps; shift met; met in both modes at every corner | 5f6eb3b, `make checks` of the second clean build (`runs/clean_build_2_checks.txt`) |
-| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS from both clean builds (29 checks in the second, 28 in the first, where the lock check read N/A); top 29 checks passed and `record` failed in the second clean build (its figures in `runs/signoff.csv` were the old top's; renewed since), so the top is not yet signed off from a clean build; the old top of record gave SIGNOFF PASS (`bled_ipt_signoff_8`, commit aaccdea) | 5f6eb3b, runs `ipt_bank_clean_2` and `bled_ipt_clean_2` |
+| Scan chains | at most about 1,000 flops | bank 4 of 857, top 8 of 927 or 928 and 1 of 86; shift through all 41 chains of the final netlists passes, and fails on a broken chain at each level | 5c23d44, stage `checks` of the release build (`runs/release_1_0_checks.txt`) |
+| Bank setup at 1.0 GHz, SS | WNS 0 | +12.6 ps (sign-off; TT +57.3 ps, FF +79.4 ps) | 5c23d44, run `ipt_bank_release_1_0` |
+| Bank hold, FF | WNS 0 | +6.2 ps (sign-off; SS +24.2 ps, TT +12.9 ps) | 5c23d44, run `ipt_bank_release_1_0` |
+| Bank clock skew and mean insertion, SS / TT / FF | | 35.9 / 27.7 / 24.5 ps, 247.2 / 187.9 / 155.4 ps at the registers; port registers within 15.3 ps of the mean at SS, register clock-pin slew 43.8 ps at TT | 5c23d44, stage `checks` and run `ipt_bank_release_1_0` |
+| Bank DRC and router violations | 0 beyond a stock block's classes | 0 and 0 | 5c23d44, run `ipt_bank_release_1_0` |
+| Top setup at 1.0 GHz, SS | WNS 0 (aim +10 ps) | +10.5 ps (sign-off, banks by their views), lookup port 0's entry into `u_scheduler0.oldest_bank`; TT +193.9 ps, FF +264.5 ps; `upd_cmd_data` into `u_update.port_key` +277.9 ps through one wire and one buffer (`make -C flow port-paths`), where the old top of record had +2.2 ps with a named clock delay | 5c23d44, run `bled_ipt_release_1_0` (`runs/bled_ipt_release_1_0_port_paths.txt`) |
+| Top hold, FF and TT | WNS 0 (aim +5 ps at FF) | +10.1 ps at FF, +10.8 ps at TT, +10.0 ps at SS (sign-off, func and shift) | 5c23d44, run `bled_ipt_release_1_0` |
+| Top global-route overflow | 0 | 0 after extra iterations | 5c23d44, stage `top-clock-tree` of the release build |
+| Top detailed-route violations | 0 | 0 after detailed routing and after each of the two ECO passes, which routed only the nets they changed; sign-off routing and LVS pass | 5c23d44, run `bled_ipt_release_1_0` |
+| Top clock skew and mean insertion, SS / TT / FF | port registers within 50 ps of the register mean, clock-pin slew at most 60 ps at TT | 208.3 / 170.6 / 149.1 ps, 562.9 / 425.0 / 345.2 ps at the registers; port registers within 39.7 / 36.2 / 33.8 ps of the mean, register clock-pin slew 49.7 ps at TT, sign-off `clocks` passes; clock buffer inputs up to 274.1 ps at SS (`clk_leaf_split_77/A`, within the design's 320 ps); bank clock pins at 316.7 / 244.1 / 201.8 ps | 5c23d44, run `bled_ipt_release_1_0` and its stage `checks` (`runs/release_1_0_checks.txt`) |
+| Cells outside the approved list | 0 per level | 0 (bank, 17,247 cells; top after its post-route ECO, 41,318 cells); `FILLERxp5` and the SLVT `FILLER` cells stand under the physical-cell exception of `scripts/cell_list.tcl`, because every other filler and decap cell is an even number of sites wide and an odd gap can only be closed with the one-site filler | 5c23d44, audits of the `bank` and `checks` stages of the release build |
+| SLVT share | at most 28% per level | bank 5.5% (954 cells), top 1.7% (717 cells), final | 5c23d44, audits of the `bank` and `checks` stages of the release build |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.23% / 0.22% VDD / VSS (its own pins as supplies); top 1.81% / 1.78% at `u_bank2` (287.7, 65.5) um from the bumps, each bank at 20.91 mW (six SRAMs at the specification's 3 mW and its logic); drop maps `runs/bled_ipt_drop_VDD.png` (run `bled_ipt_signoff_8`, the same grid), `runs/ipt_bank_drop_VDD.png` (run `ipt_bank_signoff_5`, the same grid) and their VSS twins | 5c23d44, runs `ipt_bank_release_1_0` and `bled_ipt_release_1_0` |
+| Power, workload at TT | | bank 38.1 mW on its own workload; top 201.7 mW with each bank at 20.91 mW (the specification's 3 mW per SRAM and the bank's logic) | 5c23d44, runs `ipt_bank_release_1_0` and `bled_ipt_release_1_0` |
+| Flat timing across the levels | WNS 0 | setup +8.5 / +191.0 / +256.2 ps at SS / TT / FF in func, hold +8.1 / +13.7 / +10.1 ps; shift met; met in both modes at every corner | 5c23d44, stage `checks` of the release build (`runs/release_1_0_checks.txt`) |
+| Full sign-off, both modes, SS and FF | SIGNOFF PASS | bank SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), from one `make signoff` of a clean clone; `signoff run --release` on that build: SIGNOFF PASS at both levels | 5c23d44, runs `ipt_bank_release_1_0` and `bled_ipt_release_1_0` |
 
-Figures of commit 5f6eb3b come from the second clean build, which the committed flow made in one
+Figures of commit 5c23d44 come from the release build, which the committed flow made in one
 pass: the bank with its one-round post-route ECO, the top placed on the bank's early views and
 from its clock tree on read against the finished bank's views, with two passes of its post-route
-ECO. The bank of the clean builds is the bank of run `ipt_bank_eco_7` (one ECO round); the older
-bank of record (commit 648cd44, two rounds, `ipt_bank_signoff_7`) is no longer what the flow
-makes. The top's die grew with its band, from 25% to 21%
-utilization, so that global routing ends without overflow.
+ECO. Its layout is the second clean build's (commit 5f6eb3b) byte for byte. The older bank of
+record (commit 648cd44, two rounds, `ipt_bank_signoff_7`) and the older top of record are no
+longer what the flow makes. The top's die grew with its band, from 25% to 21% utilization, so
+that global routing ends without overflow.
 
 ## Release
 
-Release 1.0 has not been made. It is to be made from one `make signoff` of a clean clone with an
-empty build folder that gives SIGNOFF PASS at both levels with every own check passing. The
-second clean build (commit 5f6eb3b, `runs/clean_build_2.rst`) ran in 4 hours 3 minutes with the
-one-pass flow and at most 15 threads at once (the old flow took about 13.3 hours), gave SIGNOFF
-PASS for the bank and failed only the top's `record` row and the reorder-buffer sweep at depth 24
-(see Status), so no release was made from it. The hand-off package of the old top of record was
-built by the old flow's `make handoff` (manifest in `runs/handoff_MANIFEST.txt`); `make handoff`
-now packs the one-pass flow's result.
+**Release 1.0** is commit 5c23d44, tagged `v1.0`. It was made from one `make signoff` of a clean
+clone with an empty build folder (`runs/release_1_0.rst`), which ran in 3 hours 56 minutes on
+this machine (15 cores, 47 GB) with at most 15 threads at once, and gave SIGNOFF PASS at both
+levels (runs `ipt_bank_release_1_0`, 29 checks, and `bled_ipt_release_1_0`, 30 checks) with every
+project check passing. `signoff run --release` on each level of that build, after the build with its own output folder, gives SIGNOFF PASS (29 and 30 checks; `runs/ipt_bank_release_1_0_release_check.txt`, `runs/bled_ipt_release_1_0_release_check.txt`). `make handoff` on that build wrote the hand-off
+package (36 files, view checks passing, broken copies failing; manifest in
+`runs/handoff_MANIFEST.txt`), and `doc/handoff.rst` gives its figures for the chip team.
+
+What is signed off: both levels of the release build at 1.0 GHz in both modes at SS, TT and FF,
+by the machine's `signoff` command. What is open, with the figures of the release build in
+`signoff/pending`: the top's hold buffers (about 4,900 against the plan's 1,500) and register
+skew (208.3 ps at SS), and clock gating (93 top and 78 bank registers with an enable but no
+gate). Timing and power through `fakeram_256x64` rest on its typical-only view and are
+estimates.
+
+The earlier clean builds are recorded in `runs/clean_build_1.rst` and `runs/clean_build_2.rst`;
+the second failed only the top's `record` row (old figures) and the reorder-buffer sweep at depth
+24 (the bench's precondition), both fixed before the release build.
 
 ## Tools
 
@@ -134,6 +136,7 @@ Rumur (Debian package `rumur`) and a C compiler.
 | `make -C flow top-scan-isolation top-scan-isolation-broken` | Proof behind func's false path from the scan inputs, and its broken copy, which must fail |
 | `make handoff` | Hand-off package of the layout of record in `build/handoff`, with its view check and `MANIFEST` |
 | `make -C flow flat-timing` | Flat timing of the top with every bank's netlist and parasitics |
+| `make -C flow port-paths` | Worst setup path at SS from each input group of the routed top into its first register, with the `upd_cmd_data` path in full (a reading for the records, not a sign-off figure) |
 | `make -C flow clock-report LEVEL=...` | Clock insertion, skew and tree slew of a routed level at each corner |
 | `make -C flow/bled_ipt scan scan-broken audit route-picture` | Top scan shift on the final netlists and once on a broken chain, cell audit, picture of the routed top |
 | `make signoff` | Both levels from a clean checkout in one pass, the bank and the top side by side (at most 15 threads at once), then `signoff` on each and our own checks (`make checks`); stage times in `build/schedule.csv`, logs in `build/logs` |
