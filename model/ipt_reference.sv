@@ -225,6 +225,11 @@ package ipt_reference;
       return slot_codes[slot_index(bank, table_index, bucket, slot)];
     endfunction
 
+    // Raw code into one slot, for hand-worked cases that no command reaches
+    function void set_slot_code(int bank, int table_index, int bucket, int slot, input logic [SLOT_W-1:0] code);
+      slot_codes[slot_index(bank, table_index, bucket, slot)] = code;
+    endfunction
+
     // Lookup accepted on a port, answered after every earlier update
     function logic [RSP_W-1:0] lookup(int port, input logic [REQ_W-1:0] request);
       port_count[port] = port_count[port] + 1;
@@ -522,7 +527,9 @@ package ipt_reference;
       return row;
     endfunction
 
-    // Whole-row write from the corrected copy, then any armed error injection
+    // Whole-row write from the corrected copy, then any armed error injection.
+    // A slot kept uncorrectable takes no injection, so that it stays
+    // uncorrectable until a clear, but the write still disarms ERR_INJ.
     protected function void write_row(int bank, int table_index, int bucket, input row_t row);
       logic [SLOT_W-1:0] code;
       logic [31:0] inject;
@@ -535,7 +542,7 @@ package ipt_reference;
         end else begin
           code = ecc_encode(row.data[s]);
         end
-        if (armed && int'(inject[16]) == s) begin
+        if (armed && int'(inject[16]) == s && !row.uncorrectable[s]) begin
           if (int'(inject[6:0]) < SLOT_W) begin
             code[inject[6:0]] = ~code[inject[6:0]];
           end

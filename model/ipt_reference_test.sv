@@ -258,6 +258,35 @@ module ipt_reference_test;
     expect_update("delete homeless victim", OP_DELETE, key[20], '0, 16'h3402);
     expect_register("log empty", bank_register(5, BANK_STATUS), {1'b0, 32'h0});
 
+    // injection aimed at a slot kept uncorrectable: dropped, and ERR_INJ disarmed
+    key[25] = byte_key(25, 11, 12);
+    write_register(bank_register(5, BANK_ERR_INJ), ARM | BIT_B_ENABLE | 32'h5958);
+    expect_update("insert flagged by check bits 0 and 1", OP_INSERT, key[25], payload_of(25), 16'h1400);
+    expect_update("same key beside its flagged slot", OP_INSERT, key[25], payload_of(26), 16'h3400);
+    write_register(bank_register(5, BANK_ERR_INJ), ARM | 32'h0058);
+    expect_update("update with the flagged slot selected", OP_INSERT, key[25], payload_of(27), 16'h3401);
+    expect_register("disarmed without injection", bank_register(5, BANK_ERR_INJ), {1'b0, 32'h0000_0058});
+    raw = slot_data(key[25], payload_of(25));
+    check("flagged slot keeps syndrome 03", model.slot_code(5, 0, 11, 0), {ecc_check(raw) ^ 8'h03, raw});
+    expect_lookup("one hit beside the flagged slot", key[25], LK_HIT, payload_of(27));
+    expect_update("delete beside the flagged slot", OP_DELETE, key[25], '0, 16'h3402);
+    expect_lookup("only the flagged slot left", key[25], LK_UNCORRECTABLE, '0);
+
+    // One key in two slots, which only a further real error can bring about.
+    // The first place in the order T0 slot 0, T0 slot 1, T1 slot 0, T1 slot 1
+    // answers a lookup whole, takes an insert, and alone goes with a delete.
+    key[26] = byte_key(26, 13, 14);
+    model.set_slot_code(5, 0, 13, 1, ecc_encode(slot_data(key[26], payload_of(26))));
+    model.set_slot_code(5, 1, 14, 0, ecc_encode(slot_data(key[26], payload_of(126))));
+    expect_lookup("first of two copies", key[26], LK_HIT, payload_of(26));
+    expect_update("update of the first copy", OP_INSERT, key[26], payload_of(27), 16'h1401);
+    check("second copy unchanged", model.slot_code(5, 1, 14, 0), ecc_encode(slot_data(key[26], payload_of(126))));
+    expect_lookup("updated first copy", key[26], LK_HIT, payload_of(27));
+    expect_update("delete of the first copy", OP_DELETE, key[26], '0, 16'h1402);
+    expect_lookup("second copy after the delete", key[26], LK_HIT, payload_of(126));
+    expect_update("delete of the second copy", OP_DELETE, key[26], '0, 16'h1402);
+    expect_lookup("no copy left", key[26], LK_MISS, '0);
+
     // single-bit injection is corrected by lookups
     write_register(bank_register(5, BANK_ERR_INJ), ARM | 32'h000a);
     expect_update("rewrite T0 bucket 7", OP_INSERT, key[7], payload_of(7), 16'h1401);
