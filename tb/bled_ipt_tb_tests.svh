@@ -656,6 +656,39 @@
   // ---------------------------------------------------------------------------
   // SEC-DED: injected errors, lookups, row rewrites and counters
 
+  // An injection aimed at a slot that the row write keeps uncorrectable is not
+  // applied, and the write still disarms ERR_INJ. One key of bank 2 on an
+  // empty bucket, one command at a time: the first insert is stored with
+  // check bits 0 and 1 inverted, the second goes to slot 1 beside it, and an
+  // update with check bit 0 armed against slot 0 must not turn that slot's
+  // syndrome 8'h03 into a correctable one, which would bring back the first
+  // payload as a second copy of the key.
+  task automatic injection_on_flagged_slot();
+    key_t key;
+    int bucket;
+    ecc_result_t decoded;
+
+    bucket = empty_bucket(2, 0);
+    key = key_at(2, bucket, empty_bucket(2, 1));
+    write_reg(bank_address(2, BANK_ERR_INJ), 32'h8000_d958);
+    insert_expect(key, 38'h2c_a812_29a6, RES_INSERTED, 0, "insert with check bits 0 and 1 inverted");
+    insert_expect(key, 38'h0b_ed41_1045, RES_INSERTED, 0, "insert beside the flagged slot");
+    write_reg(bank_address(2, BANK_ERR_INJ), 32'h8000_0058);
+    insert_expect(key, 38'h30_fa08_02b3, RES_UPDATED, 0, "update with the flagged slot selected");
+    check_reg(bank_address(2, BANK_ERR_INJ), '1, "ERR_INJ after a write that kept its slot uncorrectable");
+    decoded = ecc_decode(model.slot_code(2, 0, bucket, 0));
+    check(decoded.outcome == ECC_UNCORRECTABLE, "construction: slot 0 no longer decodes uncorrectable");
+    check(peek_key(key) == {LK_HIT, 38'h30_fa08_02b3}, "construction: the update is not the only hit");
+
+    push_lookup(0, key);
+    drain(2000, "lookup beside the flagged slot");
+    command_expect(OP_DELETE, key, '0, RES_DELETED, 0, "delete beside the flagged slot");
+    check(peek_key(key) == {LK_UNCORRECTABLE, 38'h0}, "construction: the deleted key is still found");
+    push_lookup(1, key);
+    drain(2000, "lookup after the delete");
+    check_counters("after an injection on a flagged slot", 2);
+  endtask
+
   task automatic test_ecc();
     int bank;
     int x;
@@ -681,6 +714,7 @@
     key_t bank_keys [BANKS][$];
 
     power_up();
+    injection_on_flagged_slot();
     bank = 1;
     fill_random(300, bank);
 
@@ -1495,6 +1529,101 @@
     end
   endtask
 
+  // mgmt_clk edges since time 0, and their count at the last rise of reg_ack
+  longint mgmt_edges = 0;
+  longint ack_edge = 0;
+
+  always @(posedge mgmt_clk) begin
+    mgmt_edges++;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_edge = mgmt_edges;
+  end
+
+  // Five lookups on port 0 after a core reset, then a read of LK0_COUNT (5)
+  // with a core reset of minimum length falling delay ns after reg_req rose.
+  // The read must be acknowledged and return 5 or 0. The value from after the
+  // reset can only reach reg_rdata with an acknowledge that the core raised
+  // after the reset, which needs three mgmt_clk edges to come out as reg_ack.
+  // A 0 with an earlier reg_ack was taken from response registers that the
+  // core reloaded after it had acknowledged the read.
+  task automatic read_across_reset(real delay, ref int old_reads, ref int new_reads);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint risen_edge;
+    register_read_t expected;
+
+    repeat (5) begin
+      push_lookup(0, random_key());
+    end
+    drain(2000, "lookups before the read");
+    expected = model.reg_read(REG_LK0_COUNT);
+    check(expected.data == 32'd5, $sformatf("construction: LK0_COUNT %0d before the read", expected.data));
+
+    fork
+      u_reg.access(0, REG_LK0_COUNT, '0, data, error, aborted);
+      begin
+        @(posedge reg_req);
+        #(delay);
+        rst_n = 0;
+        #(8.0 * period_ns);
+        rst_n = 1;
+        risen_edge = mgmt_edges;
+      end
+    join
+
+    check(!aborted && !error, $sformatf("read of LK0_COUNT across a core reset %0.3f ns after reg_req: aborted %0d err %0d",
+                                        delay, aborted, error));
+    if (data == 32'd5) begin
+      old_reads++;
+    end else if (data == 32'd0) begin
+      new_reads++;
+      check(ack_edge - risen_edge >= 3,
+            $sformatf("LK0_COUNT read 0 with reg_ack at mgmt_clk edge %0d after rst_n rose (rst_n fell %0.3f ns after reg_req): the read data changed after the acknowledge",
+                      ack_edge - risen_edge, delay));
+    end else begin
+      fail($sformatf("LK0_COUNT read %h across a core reset %0.3f ns after reg_req, neither 5 nor 0", data, delay));
+    end
+    wait_ports_ready();
+  endtask
+
+  // The reset falls at every eighth of a clk cycle across a 30 ns window that
+  // holds the core's acknowledge and the two mgmt_clk edges after it. The
+  // acknowledge lies 20 to 30 ns before the edge that raises reg_ack, which an
+  // undisturbed read shows.
+  task automatic reset_sweep_across_read();
+    logic [31:0] data;
+    real requested;
+    real acknowledged;
+    real start;
+    int old_reads;
+    int new_reads;
+
+    fork
+      read_reg(REG_ID, data);
+      begin
+        @(posedge reg_req);
+        requested = $realtime;
+        @(posedge reg_ack);
+        acknowledged = $realtime;
+      end
+    join
+    start = acknowledged - requested - 30.0;
+
+    core_reset();
+    wait_ports_ready();
+    old_reads = 0;
+    new_reads = 0;
+    for (int step = 0; step <= 240; step++) begin
+      read_across_reset(start + 0.125 * real'(step), old_reads, new_reads);
+    end
+    $display("LK0_COUNT read across a core reset falling %0.3f to %0.3f ns after reg_req: %0d reads gave 5, %0d gave 0",
+             start, start + 30.0, old_reads, new_reads);
+    check(old_reads > 0 && new_reads > 0, "bench: the reset sweep did not cross the acknowledge");
+  endtask
+
   task automatic test_resets();
     key_t pool [$];
     longint requested;
@@ -1660,6 +1789,10 @@
     random_updates(20, pool);
     lookup_list(pool, 1);
     drain(4000, "after a reset with held responses");
+    check_counters("after a reset with held responses");
+
+    // a read whose acknowledge meets a core reset of minimum length
+    reset_sweep_across_read();
     check_counters("at the end");
   endtask
 
@@ -1789,6 +1922,82 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Firmware clear with statuses held at the update port
+
+  // Inserts offered with upd_sts_ready low, until the port has taken them all
+  // or has stayed closed for 200 cycles
+  task automatic offer_with_statuses_held(key_t keys [$], output int taken, output longint first_taken,
+                                          output longint last_taken);
+    int closed;
+    int count_before;
+    count_before = command_count;
+    status_stall = 1;
+    foreach (keys[i]) begin
+      push_update(OP_INSERT, keys[i], random_payload());
+    end
+    closed = 0;
+    while ((update_queue.size() > 0 || upd_cmd_valid) && closed < 200) begin
+      @(posedge clk);
+      closed = upd_cmd_ready ? 0 : closed + 1;
+    end
+    taken = command_count - count_before;
+    first_taken = taken > 0 ? update_expected[update_expected.size() - taken].accepted : 0;
+    last_taken = taken > 0 ? update_expected[update_expected.size() - 1].accepted : 0;
+  endtask
+
+  // The clear waits only for the banks to produce the statuses of the
+  // commands taken, so it ends while those statuses still wait at upd_sts.
+  // They leave afterwards in command order, with the results from the table
+  // before the clear. Commands that the port had not taken wait through the
+  // clear and act on the empty table.
+  task automatic clear_with_statuses_held(key_t keys [$], int expected_taken, bit consecutive, string what);
+    int taken;
+    int held;
+    longint first_taken;
+    longint last_taken;
+    longint asked;
+    logic [31:0] data;
+
+    offer_with_statuses_held(keys, taken, first_taken, last_taken);
+    check(taken == expected_taken, $sformatf("%s: %0d of %0d inserts taken with upd_sts_ready low, expected %0d", what,
+                                             taken, keys.size(), expected_taken));
+    if (consecutive) begin
+      check(last_taken - first_taken == longint'(taken - 1),
+            $sformatf("bench timing: %0d inserts taken over %0d cycles, not at consecutive edges", taken,
+                      last_taken - first_taken + 1));
+    end
+    for (int i = update_expected.size() - taken; i < update_expected.size(); i++) begin
+      check(update_expected[i].status[3:0] == RES_INSERTED, $sformatf("construction %s: model gives %s", what,
+                                                                      status_text(update_expected[i].status)));
+    end
+    clk_cycles(100);
+    held = update_expected.size();
+
+    // STATUS read back to back from the write until the clear bits drop
+    write_reg(REG_CTRL, 32'h3);
+    asked = cycle;
+    do begin
+      read_reg(REG_STATUS, data);
+    end while (data[STATUS_CLEAR_BUSY] && cycle - asked < 1000);
+    check(!data[STATUS_CLEAR_BUSY] && !data[STATUS_CLEAR_NEEDED],
+          $sformatf("%s: STATUS %h %0d cycles after CTRL = 3, with %0d statuses waiting at upd_sts", what, data,
+                    cycle - asked, held));
+    $display("%s: %0d inserts taken, STATUS %h %0d cycles after CTRL = 3, %0d statuses waiting", what, taken, data,
+             cycle - asked, update_expected.size());
+    check(update_expected.size() == held && upd_sts_valid, $sformatf("%s: a status left while upd_sts_ready was low",
+                                                                      what));
+    if (!data[STATUS_CLEAR_BUSY]) begin
+      check_reg(REG_STATUS, '1, what);
+      check(lk_req_ready == 2'b11, $sformatf("%s: lookup ports not ready after the clear", what));
+    end
+
+    status_stall = 0;
+    drain(20000, what);
+    lookup_list(keys);
+    drain(4000, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Backpressure and the order of a delete against buffered answers
 
   task automatic test_backpressure();
@@ -1801,6 +2010,25 @@
     key_t keys [$];
 
     power_up();
+
+    // Firmware clears with statuses held: three inserts of one bank taken at
+    // consecutive edges, ten of one bank, and twenty to every bank, of which
+    // the port takes 16 before it closes
+    for (int i = 0; i < 3; i++) begin
+      keys.push_back(fresh_key_in_bank(7));
+    end
+    clear_with_statuses_held(keys, 3, 1, "clear with three statuses of bank 7 held");
+    keys.delete();
+    for (int i = 0; i < 10; i++) begin
+      keys.push_back(fresh_key_in_bank(2));
+    end
+    clear_with_statuses_held(keys, 10, 0, "clear with ten statuses of bank 2 held");
+    keys.delete();
+    for (int i = 0; i < 20; i++) begin
+      keys.push_back(fresh_key_in_bank(i % BANKS));
+    end
+    clear_with_statuses_held(keys, 16, 0, "clear with statuses of every bank held");
+
     fill_random(600);
     keys = present_keys;
     read_reg(REG_CONFIG, data);
