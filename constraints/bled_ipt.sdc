@@ -152,4 +152,6 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks 
 # The core side samples held data only after the synchronized request, so no hold check.
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 # The management side samples held data only after the synchronized acknowledge, so no hold check.
+# The register core loads the read data only in an access and takes no request for 32 cycles
+# after a core reset, so the data also stay still across a reset until that capture.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]

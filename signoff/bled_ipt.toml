@@ -101,7 +101,7 @@ reason = "held by the management port from the request until the acknowledge; th
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
-reason = "held by the register core until the request drops; the management port captures them on the synchronized acknowledge"
+reason = "held by the register core until the request drops, and across a core reset because the core takes no request for 32 cycles after it; the management port captures them on the synchronized acknowledge"
 
 # Scan inputs into the banks in function
 [[crossing]]

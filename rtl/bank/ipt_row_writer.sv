@@ -56,8 +56,10 @@ module ipt_row_writer
     assign check = replace ? new_check : row_check[{write_table, 1'(s)}];
 
     // Both tables share the write data, since the engine writes one table
-    // at a time and a clear writes zeros to both.
-    assign slot_flip = (inject & (inject_slot == 1'(s))) ? flip : '0;
+    // at a time and a clear writes zeros to both. A kept uncorrectable slot
+    // takes no injection, because one more inverted bit can turn its mark
+    // into a correctable syndrome.
+    assign slot_flip = (inject & (inject_slot == 1'(s)) & ~keep_uncorrectable) ? flip : '0;
     assign slot_code[s] = {check ^ (keep_uncorrectable ? UNCORRECTABLE_MARK : '0), data} ^ slot_flip;
   end
 

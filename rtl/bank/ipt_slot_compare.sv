@@ -19,6 +19,8 @@ module ipt_slot_compare
   logic [3:0]                  slot_read;
   logic [3:0][PAYLOAD_W-1:0]   slot_payload;
   logic                        hit;
+  logic [3:0]                  first;
+  logic                        log_first;
 
   assign slot_read = {tables[1], tables[1], tables[0], tables[0]};
 
@@ -33,11 +35,18 @@ module ipt_slot_compare
     assign free[p] = slot_read[p] & ~slot_uncorrectable[p] & ~slot_valid;
   end
 
-  // A key is in one place at most, so the hits are one-hot.
+  // A further error on an uncorrectable slot can leave a key in two places,
+  // so the first match is taken in the engine's order, slots before the log.
+  assign first[0] = match[0];
+  assign first[1] = match[1] & ~match[0];
+  assign first[2] = match[2] & ~|match[1:0];
+  assign first[3] = match[3] & ~|match[2:0];
+  assign log_first = log_hit & ~|match;
+
   always_comb begin
-    payload = log_hit ? log_payload : '0;
+    payload = log_first ? log_payload : '0;
     for (int p = 0; p < 4; p++) begin
-      payload = payload | (match[p] ? slot_payload[p] : '0);
+      payload = payload | (first[p] ? slot_payload[p] : '0);
     end
   end
 

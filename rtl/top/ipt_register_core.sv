@@ -61,7 +61,11 @@ module ipt_register_core
   localparam int ROW_INDEX_W = $clog2(HASH_ROWS);
   localparam logic [ROW_INDEX_W-1:0] FIRST_BANK_ROW = ROW_INDEX_W'(3);
 
+  localparam int SETTLE_W = 6;
+
   access_state_t                 state;
+  logic [SETTLE_W-1:0]           settle_count;
+  logic                          settled;
   logic                          request_sync;
   logic                          capture;
   logic                          access_clk;
@@ -110,8 +114,22 @@ module ipt_register_core
     .data_out(request_sync)
   );
 
+  // The management side can still be taking the response of an access that
+  // was acknowledged before a core reset, with its request level high. No request
+  // is taken for 32 cycles after the reset, about three mgmt_clk periods, so
+  // that capture ends before the response registers can load again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  assign settled = settle_count[SETTLE_W-1];
+
   // access register
-  assign capture = (state == ACCESS_IDLE) & request_sync;
+  assign capture = (state == ACCESS_IDLE) & request_sync & settled;
 
   ipt_clock_gate u_access_gate (
     .clk      (clk),

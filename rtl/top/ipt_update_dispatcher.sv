@@ -3,9 +3,10 @@
 // An accepted command waits one cycle in the port register, where the bank hash of
 // its key is computed, and then enters the command queue. The head command goes to
 // its bank's engine once that engine is ready and has no earlier command of ours
-// still open, and its bank number joins the order queue. Each bank's status is
-// caught in a slot of its own and leaves in order-queue order, so statuses follow
-// command order while commands to different banks run in parallel.
+// still open, and takes an entry of the order ring. Each bank's status is caught in
+// a slot of its own and moves on into its ring entry, from which it leaves in command
+// order. The port holds at most 16 commands whose statuses have not left, so every
+// command taken reaches its bank even while statuses wait at the port.
 
 module ipt_update_dispatcher
   import ipt_pkg::*;
@@ -39,7 +40,8 @@ module ipt_update_dispatcher
 
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_W = $clog2(QUEUE_DEPTH);
-  localparam int ORDER_W = $clog2(BANKS);
+  localparam int STATUS_DEPTH = 16;
+  localparam int ORDER_W = $clog2(STATUS_DEPTH);
   localparam int STATUS_SLOT_W = STS_W - BANK_W - 2;
 
   logic                                accept;
@@ -73,9 +75,19 @@ module ipt_update_dispatcher
   logic [BANKS-1:0]                    slot_valid;
   logic [BANKS-1:0][STATUS_SLOT_W-1:0] slot_data;
 
-  logic [BANKS-1:0][BANKS-1:0]         order_target;
-  logic [BANKS-1:0]                    order_head;
+  logic [ORDER_W:0]                    taken;
+  logic                                below_full;
+  logic                                below_last;
+  logic                                status_room;
+
+  logic [STATUS_DEPTH-1:0][BANKS-1:0]  order_target;
+  logic [STATUS_DEPTH-1:0][STATUS_SLOT_W-1:0] order_result;
+  logic [STATUS_DEPTH-1:0]             order_valid;
+  logic [STATUS_DEPTH-1:0]             order_done;
+  logic [STATUS_DEPTH-1:0]             order_fill;
+  logic [STATUS_DEPTH-1:0]             order_head;
   logic [ORDER_W-1:0]                  order_tail;
+  logic                                status_ready;
   logic [BANKS-1:0]                    status_target;
   logic [BANK_W-1:0]                   status_bank;
   logic                                status_load;
@@ -164,6 +176,12 @@ module ipt_update_dispatcher
   assign room_kept = (queued_next < (QUEUE_W + 1)'(QUEUE_DEPTH));
   assign room_freed = (queued_next <= (QUEUE_W + 1)'(QUEUE_DEPTH));
 
+  // Every command taken has a ring entry for its status, so the port closes
+  // once STATUS_DEPTH of them have not had their statuses leave.
+  assign below_full = (taken < (ORDER_W + 1)'(STATUS_DEPTH));
+  assign below_last = (taken < (ORDER_W + 1)'(STATUS_DEPTH - 1));
+  assign status_room = status_returned ? (below_full | ~accept) : (accept ? below_last : below_full);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid <= 1'b0;
@@ -171,11 +189,13 @@ module ipt_update_dispatcher
       queue_head <= QUEUE_DEPTH'(1);
       queue_tail <= '0;
       queued <= '0;
+      taken <= '0;
       bank_cmd_valid <= '0;
       outstanding <= '0;
     end else begin
       port_valid <= accept;
-      cmd_ready <= accept_enable & (dispatch ? room_freed : room_kept);
+      cmd_ready <= accept_enable & status_room & (dispatch ? room_freed : room_kept);
+      taken <= taken + (ORDER_W + 1)'(accept) - (ORDER_W + 1)'(status_returned);
       if (port_valid) begin
         queue_tail <= queue_tail + 1'b1;
       end
@@ -229,10 +249,15 @@ module ipt_update_dispatcher
     assign slot_data[b] = {uncorrectable, moves, 1'b0, result};
   end
 
-  // order queue of one-hot banks
-  for (genvar o = 0; o < BANKS; o++) begin : g_order
-    logic             order_clk;
-    logic [BANKS-1:0] target;
+  // Order ring of the commands sent to the banks. Each entry names its bank and
+  // takes that bank's status from its slot one cycle after it arrives. A bank runs
+  // one command of ours at a time, so one entry at most waits for each slot.
+  for (genvar o = 0; o < STATUS_DEPTH; o++) begin : g_order
+    logic                     order_clk;
+    logic                     result_clk;
+    logic [BANKS-1:0]         target;
+    logic [STATUS_SLOT_W-1:0] fill_data;
+    logic [STATUS_SLOT_W-1:0] result;
 
     ipt_clock_gate u_order_gate (
       .clk      (clk),
@@ -242,7 +267,7 @@ module ipt_update_dispatcher
       .gated_clk(order_clk)
     );
 
-    // reset so that an empty queue names no bank
+    // reset so that an empty entry names no bank
     always_ff @(posedge order_clk) begin
       if (reset) begin
         target <= '0;
@@ -251,35 +276,61 @@ module ipt_update_dispatcher
       end
     end
 
+    assign order_fill[o] = order_valid[o] & ~order_done[o] & |(target & slot_valid);
+
+    ipt_clock_gate u_result_gate (
+      .clk      (clk),
+      .enable   (order_fill[o]),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_comb begin
+      fill_data = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_data = fill_data | (target[b] ? slot_data[b] : '0);
+      end
+    end
+
+    always_ff @(posedge result_clk) begin
+      result <= fill_data;
+    end
+
     assign order_target[o] = target;
+    assign order_result[o] = result;
   end
 
   always_comb begin
     status_target = '0;
-    for (int o = 0; o < BANKS; o++) begin
+    status_slot = '0;
+    status_ready = 1'b0;
+    for (int o = 0; o < STATUS_DEPTH; o++) begin
       if (order_head[o]) begin
         status_target = status_target | order_target[o];
+        status_slot = status_slot | order_result[o];
+        status_ready = status_ready | order_done[o];
       end
     end
   end
 
   always_comb begin
     status_bank = '0;
-    status_slot = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (status_target[b]) begin
         status_bank = status_bank | BANK_W'(b);
-        status_slot = status_slot | slot_data[b];
       end
     end
   end
 
-  assign status_load = |(status_target & slot_valid) & (~sts_valid | sts_ready);
+  assign status_load = status_ready & (~sts_valid | sts_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      order_head <= BANKS'(1);
+      order_head <= STATUS_DEPTH'(1);
       order_tail <= '0;
+      order_valid <= '0;
+      order_done <= '0;
       slot_valid <= '0;
       sts_valid <= 1'b0;
     end else begin
@@ -287,9 +338,11 @@ module ipt_update_dispatcher
         order_tail <= order_tail + 1'b1;
       end
       if (status_load) begin
-        order_head <= {order_head[BANKS-2:0], order_head[BANKS-1]};
+        order_head <= {order_head[STATUS_DEPTH-2:0], order_head[STATUS_DEPTH-1]};
       end
-      slot_valid <= (slot_valid | bank_sts_valid) & ~(status_load ? status_target : '0);
+      order_valid <= (order_valid | (dispatch ? STATUS_DEPTH'(1) << order_tail : '0)) & ~(status_load ? order_head : '0);
+      order_done <= (order_done | order_fill) & ~(status_load ? order_head : '0);
+      slot_valid <= bank_sts_valid;
       sts_valid <= status_load | (sts_valid & ~sts_ready);
     end
   end
@@ -314,7 +367,7 @@ module ipt_update_dispatcher
   // counter events and drain state
   assign status_returned = sts_valid & sts_ready;
   assign status_failed = status_returned & (sts_data[3:0] == RES_FAIL_MOVES | sts_data[3:0] == RES_FAIL_LOG_FULL | sts_data[3:0] == RES_FAIL_NO_VICTIM);
-  assign empty = ~port_valid & (queued == '0) & ~|outstanding & ~|slot_valid & ~sts_valid;
+  assign empty = ~port_valid & (queued == '0) & ~|outstanding & ~|slot_valid & ~|order_valid & ~sts_valid;
   assign drained = ~cmd_ready & ~port_valid & (queued == '0) & ~|outstanding;
 
 endmodule
