@@ -94,11 +94,15 @@ Top units
   answers a port in a cycle and the gather is an AND-OR per port.
 * Update dispatcher. A command queue, the bank hash of the command key, dispatch to the bank's
   engine when it is ready and has no command of ours outstanding, one status register per bank,
-  and a queue of bank numbers that returns statuses in command order. Commands to different banks
-  run in parallel.
+  and a 16-entry order ring that keeps the statuses of commands sent to the banks and returns them
+  in command order. The port takes at most 16 commands whose statuses have not left, so a status
+  held at ``upd_sts`` never keeps a later command from its bank, and a table clear waits for the
+  banks alone. Commands to different banks run in parallel.
 * Register block. The register port in the management domain, the four-phase handshake into the
   core domain with synchronizers and held data, and the core-side registers. The core side
-  registers its address decode, so each access spends one more core cycle there. Matrix rows 3
+  registers its address decode, so each access spends one more core cycle there. After a core
+  reset it takes no request for 32 cycles, so that the management side has taken the response
+  of an access acknowledged before the reset before the response registers can load again. Matrix rows 3
   to 18 and bank window accesses go to the banks over a configuration bus.
 * Clear control. After a core reset it waits for the banks' own clear. On ``CTRL.clear`` it stops
   the ports, waits until the banks have answered all lookups and returned all statuses, then
@@ -113,8 +117,10 @@ Bank units
   input is registered in the first stage, and all outputs leave from flops.
 * Four SEC-DED decoders with correction for the four slots of one access, and two encoders for
   the row write. An uncorrectable slot is flagged in the bank's copy of the row and written back
-  with check bits 0 and 1 inverted.
-* Compare of the four slots and of the move log with the key, merged into one answer.
+  with check bits 0 and 1 inverted, and an armed error injection leaves such a slot alone.
+* Compare of the four slots and of the move log with the key. The first match in the engine's
+  order (slots, then the log) gives the answer, because a further error on an uncorrectable slot
+  can revive a stale copy of a key.
 * Relocation engine. It executes one command at a time with the algorithm of the interface
   specification. It computes buckets with the bank's own copy of the bucket matrices (768 bits),
   so a move needs no round trip to the top. Its reads pass the move-log compare like lookups.

@@ -243,7 +243,7 @@ homeless entry).
 Left out
 --------
 
-* The other banks. Status order across banks depends on the dispatcher's bank-number queue,
+* The other banks. Status order across banks depends on the dispatcher's order ring,
   which the models do not contain.
 * Reorder buffers and response order per port. The bank sees one lookup a cycle from either
   port, so the pipeline model does not name ports.
