@@ -293,8 +293,8 @@ returns each response 11 edges after the edge that took its request, and it can 
 every cycle. The limit is 12 edges. Latency is counted from the edge of the request transfer to
 the edge of the response transfer.
 
-``lkP_req_ready`` is low when the port's reorder buffer holds ``ROB_DEPTH`` lookups whose responses
-have not left, while ``CTRL.enable`` is 0, during a table clear, and while the core is in reset.
+``lkP_req_ready`` is high unless the port's reorder buffer holds ``ROB_DEPTH`` lookups whose
+responses have not left, ``CTRL.enable`` is 0, a table clear is running or the core is in reset.
 A port alone at one request a cycle uses about 11 entries and does not fill a buffer of 14 or
 more unless responses are held back or a bank is held.
 
@@ -342,8 +342,8 @@ are not taken.
        homeless in the move log.
    * - 7
      - BAD_OPCODE
-     - Opcode 2'b00 or 2'b11. Nothing changed, moves is 0, bit 13 is 0, and the bank field is
-       still the key's bank.
+     - Opcode 2'b00 or 2'b11. No bucket is read. Nothing changed, moves is 0, bit 13 is 0, and the
+       bank field is still the key's bank.
 
 The bank field is the key's bank for all results. Bit 13 is set when a slot of the key's two
 candidate buckets decoded uncorrectable at the start of the command. Slots read later during
@@ -354,8 +354,9 @@ entry of the move log.
 Update algorithm
 ~~~~~~~~~~~~~~~~
 
-The bank computes the key's T0 bucket b0 and T1 bucket b1 from its own matrix copy (registers
-``MAT_*``) and reads both buckets and the move log, exactly as a lookup does. Then:
+For an insert or a delete, the bank computes the key's T0 bucket b0 and T1 bucket b1 from its own
+matrix copy (registers ``MAT_*``) and reads both buckets and the move log, exactly as a lookup does.
+Then:
 
 #. Delete. If the key is in a slot of b0 or b1, that slot is written all zero and the result is
    DELETED. If the key is in a homeless log entry, the entry is freed and the result is DELETED.
@@ -379,9 +380,10 @@ The victim V enters the move log in the same cycle that E overwrites its slot, a
 on E leaves the log in that same write. The bank then reads V's bucket in the other table. If it
 has a free slot (slot 0 first), V is written there, leaves the log, and the result is INSERTED
 with moves = s + 1. Otherwise V becomes the entry in hand of step s + 1. When step 32 has to
-evict, the entry it displaces stays homeless in the log and the result is FAIL_MOVES with moves
-32. An insert that ends INSERTED or FAIL_MOVES with m moves has made m + 1 row writes, so an
-insert makes at most 33. One that ends FAIL_NO_VICTIM at step s has made s row writes.
+evict, the entry it displaces stays homeless in the log, without a read of its other bucket, and
+the result is FAIL_MOVES with moves 32. An insert that ends INSERTED or FAIL_MOVES with m moves
+has made m + 1 row writes, so an insert makes at most 33. One that ends FAIL_NO_VICTIM at step s
+has made s row writes.
 
 An example: key K finds b0 and b1 full, and A sits in slot 0 of T0 bucket b0. Step 0 writes K
 over A, and A enters the log. A's T1 bucket has a free slot 1, and A is written there and leaves
@@ -389,7 +391,8 @@ the log. The status is INSERTED with moves 1, after two row writes.
 
 A row write rewrites the whole bucket from the bank's corrected copy of it, which also repairs
 a corrected error in the other slot. The move log has 8 entries per bank. One
-relocation uses at most one entry at a time. A homeless entry stays until a delete of its key,
+relocation uses at most one entry at a time. Which free entry a command takes is free. A homeless
+entry keeps its entry number until it leaves the log, and it stays until a delete of its key,
 a release by firmware (see `Homeless entries`_), a table clear or a core reset.
 
 Keys, hashes and stored slots
