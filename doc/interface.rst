@@ -555,7 +555,8 @@ The registers live in the core domain. The management side registers the request
 and a four-phase request and acknowledge pair crosses between the domains through two-flop
 synchronizers. The held request data changes only while both the request level and the
 synchronized acknowledge are low. Without a reset, an access completes within 12 ``mgmt_clk``
-cycles of ``reg_req`` rising, including the return of the previous access's handshake.
+cycles, counted from the first ``mgmt_clk`` edge that samples ``reg_req`` high to the first edge
+that samples ``reg_ack`` high, including the return of the previous access's handshake.
 
 Registers
 ---------
@@ -596,7 +597,7 @@ Reset values are those after a core reset. Addresses are byte addresses.
      - LK0_COUNT
      - RO
      - 0
-     - Requests taken on lookup port 0, wrapping at 2^32.
+     - Requests taken on lookup port 0.
    * - 0x0014
      - LK1_COUNT
      - RO
@@ -665,22 +666,22 @@ are unmapped.
      - CORR_COUNT
      - RO
      - 0
-     - Corrected slots read by lookups and by the engine, wrapping.
+     - Corrected slots read by lookups and by the engine.
    * - 0x0C
      - UNCORR_COUNT
      - RO
      - 0
-     - Uncorrectable slots read by lookups and by the engine, wrapping.
+     - Uncorrectable slots read by lookups and by the engine.
    * - 0x10
      - LOOKUP_COUNT
      - RO
      - 0
-     - Lookups answered by this bank, wrapping.
+     - Lookups answered by this bank.
    * - 0x14
      - HIT_COUNT
      - RO
      - 0
-     - Lookups of this bank with status hit, wrapping.
+     - Lookups of this bank with status hit.
    * - 0x20
      - HL_SELECT
      - WO
@@ -690,7 +691,8 @@ are unmapped.
      - HL_STATUS
      - RO
      - 0
-     - [0] snapshot valid. [3:1] snapshot entry. [4] last release done. [5] last release refused.
+     - [0] snapshot valid. [3:1] entry of the last ``HL_SELECT``. [4] last release done. [5] last
+       release refused.
    * - 0x28
      - HL_DATA0
      - RO
@@ -722,11 +724,11 @@ are unmapped.
      - row 3+i [47:32]
      - [15:0] bits 47:32 of the same row.
 
-Other offsets in a window are unmapped. Counters count from the core reset and are not changed by
-a table clear. A counter read returns its value in one cycle of the access. The corrected and
-uncorrectable counters count slots, not accesses. A lookup and the first read of a command see
-four slots, and each later read of a relocation sees the two slots of one bucket. One access
-can add up to four.
+Other offsets in a window are unmapped. Every counter is 32 bits wide and wraps at 2^32. Counters
+count from the core reset and are not changed by a table clear. A counter read returns its value
+in one cycle of the access. The corrected and uncorrectable counters count slots, not accesses.
+A lookup and the first read of a command see four slots, and each later read of a relocation sees
+the two slots of one bucket. One access can add up to four.
 
 Matrix change, enable and clear
 -------------------------------
@@ -764,7 +766,7 @@ After a core reset the ports become ready within 300 edges after ``rst_n`` rises
 
 A matrix change follows this sequence, for example to rehash after a run of FAIL_MOVES:
 
-#. Write CTRL = 0, then read STATUS until idle (bit 3) is 1.
+#. Write STATUS = 0x300 and CTRL = 0, then read STATUS until idle (bit 3) is 1.
 #. Write the ``HASH_LO`` and ``HASH_HI`` rows.
 #. Write CTRL = 2 to clear, then read STATUS until bit 1 is 0.
 #. Write CTRL = 1 and read STATUS to see that bit 8 stayed 0.
@@ -773,9 +775,9 @@ Homeless entries
 ----------------
 
 A write to ``HL_SELECT`` takes a snapshot of move-log entry e (key and payload). The snapshot is
-valid only if that entry is homeless at the time. ``HL_DATA0`` to ``HL_DATA2`` return the snapshot
-and read 0 while it is not valid. A write to ``HL_RELEASE`` frees the entry when all of these
-hold:
+valid only if that entry is homeless at the time. A later change of the entry leaves the snapshot
+as it was. ``HL_DATA0`` to ``HL_DATA2`` return the snapshot and read 0 while it is not valid. A
+write to ``HL_RELEASE`` frees the entry when all of these hold:
 
 * The snapshot is valid.
 * The entry is still homeless with the same key and payload as the snapshot.
