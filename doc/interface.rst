@@ -825,9 +825,11 @@ found in its bucket or in the move log at all times.
      - Responses in order. The later one never sees an older table than the earlier one.
    * - Lookups of one bank from both ports in one cycle
      - One is issued. The other port issues its oldest pending lookup of another bank instead,
-       if it has one, and otherwise waits a cycle. Priority alternates every cycle, port 0
-       winning on even cycles counted from the end of the core reset. Each port keeps its own
-       order. The order between the ports is free.
+       if it has one, and otherwise waits a cycle. Priority alternates every cycle. When both
+       ports take a lookup of one bank at the same edge, with no other lookup pending and no
+       update holding the bank, port 0's is issued first if that edge is an even number of edges
+       after F1 of the core reset (F2 if the reset lasted to F5, see `Resets`_), and port 1's if
+       odd. Each port keeps its own order. The order between the ports is free.
    * - Lookups of one key on both ports
      - Free order between the ports. Each response is a consistent answer.
    * - Lookup and update of the same key, the lookup taken after the command's status left
