@@ -303,10 +303,13 @@ Updates
 
 The update port takes one command per transfer. The bank of the key's hash executes it, one
 command at a time per bank in the order taken. Commands for different banks run in parallel,
-and the statuses leave in the order the commands were taken. ``upd_cmd_ready`` is low while
-``CTRL.enable`` is 0, during a table clear, while the core is in reset, and when the command queue
-is full. The queue fills when commands arrive faster than the banks finish them or when statuses
-are not taken.
+and the statuses leave in the order the commands were taken. A command goes to its bank once
+every earlier command has gone to its own and that bank has produced the status of its previous
+command. ``upd_cmd_ready`` is high unless ``CTRL.enable`` is 0, a table clear is running, the core
+is in reset, 4 commands taken have not yet gone to their banks, or 16 commands taken have not
+had their statuses leave. The port therefore fills when commands arrive faster than the banks
+finish them or when statuses are not taken, and a command taken always reaches its bank while
+statuses wait at ``upd_sts``.
 
 .. list-table:: Update result (``upd_sts_data[3:0]``)
    :header-rows: 1
