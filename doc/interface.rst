@@ -260,7 +260,8 @@ Lookups
 
 A lookup hashes its key to a bank and to one bucket in each of the bank's two tables, reads both
 buckets, corrects single-bit errors, and compares the four slots and the bank's move log with the
-key. A key is stored in at most one place, and at most one of them hits.
+key. A key is stored in at most one place (see `SEC-DED code`_ for the exception), and a response
+never merges two places.
 
 .. list-table:: Lookup status (``lkP_rsp_data[39:38]``)
    :header-rows: 1
@@ -516,6 +517,11 @@ order (8'h1F, 8'h2F, 8'h37 and so on up to 8'hB5). Check bit j has column 1 << j
 
 A key whose own slot became uncorrectable cannot be found. Its lookups report uncorrectable, a
 delete of it reports NOT_FOUND with bit 13 set, and a new insert stores it in another slot.
+A further error in such a slot, beyond what the code detects, can make its syndrome correctable
+again (an error in check bit 0 or 1 turns 8'h03 into a column), and the key is then found in two
+places. The bank takes the first match in the order T0 slot 0, T0 slot 1, T1 slot 0, T1 slot 1
+and move log. A lookup returns that place's payload, an insert updates that place and a delete
+removes that place alone, so a later lookup finds the other copy until it is deleted too.
 
 Bucket rows and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -802,10 +808,11 @@ Error injection
 
 When ``ERR_INJ.arm`` is 1, the next row write of the selected table in this bank by the engine
 inverts bit a, and bit b if enabled, of the selected slot's 96-bit code as written. With a = b
-that one bit is inverted. A bit number above 95 selects nothing. The write clears ``arm``, and the
-other fields keep their values. A row write counts even if the command changes only the other
-slot, since the whole row is rewritten. The writes of a table clear do not take the injection
-and leave it armed.
+that one bit is inverted. A bit number above 95 selects nothing. A selected slot that the write
+keeps as uncorrectable takes no injection and is written with syndrome 8'h03 (see
+`SEC-DED code`_). Either way the write clears ``arm``, and the other fields keep their values. A
+row write counts even if the command changes only the other slot, since the whole row is
+rewritten. The writes of a table clear do not take the injection and leave it armed.
 
 Where requests meet
 -------------------
