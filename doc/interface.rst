@@ -952,12 +952,14 @@ margin over that.
   by then are lost without one.
 * The table clear starts when the reset ends, and the lookup and update ports are not ready until
   it has finished.
-* The core side drops its acknowledge. A register access whose ``reg_ack`` had not come when the
-  reset began is performed after the reset ends and then acknowledged. Because the management
-  side keeps its held request, the core may also have performed it before the reset, or perform
-  once more an access whose ``reg_ack`` came just before. Either way each performance is whole,
-  with the same address and data. After such an access a register holds either its reset value
-  or the written value, and a read returns a value from before or after the reset.
+* The core side drops its acknowledge and takes no register request for 32 ``clk`` cycles after
+  the reset ends. An access that the core acknowledged before the reset therefore finishes on
+  the management side first and is not performed again, and the response registers do not
+  change while the management side may be taking them. An access whose ``reg_ack`` had not come
+  when the reset began gets one ``reg_ack``, and is performed before the reset, after it, or
+  both, each time whole with the same address and data. After such an access a register holds
+  either its reset value or the written value, and a read returns a value from before or after
+  the reset.
 * The management side, the register port and the pass-through are not affected.
 
 ``mgmt_rst_n`` alone:
@@ -975,7 +977,7 @@ margin over that.
 
 Both resets together do both of the above. The order in which they are released is free. A
 register access made after the management reset has ended waits, if the core is still in reset,
-and is performed when the core reset ends. Registers can be read and written while the
+and is performed once the core takes requests again. Registers can be read and written while the
 post-reset clear runs.
 
 Pass-through
