@@ -292,7 +292,10 @@ Each port returns its responses in the order it took the requests. With ``lkP_rs
 no update holding the bank, and no lookup of the other port asking for the same bank, a port
 returns each response 11 edges after the edge that took its request, and it can take a request
 every cycle. The limit is 12 edges. Latency is counted from the edge of the request transfer to
-the edge of the response transfer.
+the edge of the response transfer. An insert or a delete holds its bank from its arrival there
+until its last row write, and one with m moves adds at most 6(m + 1) + 3 edges to the latency of
+a lookup of that bank (201 edges for a 32-move insert). The waits of commands of one bank that
+follow each other add up.
 
 ``lkP_req_ready`` is high unless the port's reorder buffer holds ``ROB_DEPTH`` lookups whose
 responses have not left, ``CTRL.enable`` is 0, a table clear is running or the core is in reset.
