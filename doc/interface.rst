@@ -260,7 +260,8 @@ Lookups
 
 A lookup hashes its key to a bank and to one bucket in each of the bank's two tables, reads both
 buckets, corrects single-bit errors, and compares the four slots and the bank's move log with the
-key. A key is stored in at most one place, and at most one of them hits.
+key. A key is stored in at most one place (see `SEC-DED code`_ for the exception), and a response
+never merges two places.
 
 .. list-table:: Lookup status (``lkP_rsp_data[39:38]``)
    :header-rows: 1
@@ -291,10 +292,13 @@ Each port returns its responses in the order it took the requests. With ``lkP_rs
 no update holding the bank, and no lookup of the other port asking for the same bank, a port
 returns each response 11 edges after the edge that took its request, and it can take a request
 every cycle. The limit is 12 edges. Latency is counted from the edge of the request transfer to
-the edge of the response transfer.
+the edge of the response transfer. An insert or a delete holds its bank from its arrival there
+until its last row write, and one with m moves adds at most 6(m + 1) + 3 edges to the latency of
+a lookup of that bank (201 edges for a 32-move insert). The waits of commands of one bank that
+follow each other add up.
 
-``lkP_req_ready`` is low when the port's reorder buffer holds ``ROB_DEPTH`` lookups whose responses
-have not left, while ``CTRL.enable`` is 0, during a table clear, and while the core is in reset.
+``lkP_req_ready`` is high unless the port's reorder buffer holds ``ROB_DEPTH`` lookups whose
+responses have not left, ``CTRL.enable`` is 0, a table clear is running or the core is in reset.
 A port alone at one request a cycle uses about 11 entries and does not fill a buffer of 14 or
 more unless responses are held back or a bank is held.
 
@@ -303,10 +307,13 @@ Updates
 
 The update port takes one command per transfer. The bank of the key's hash executes it, one
 command at a time per bank in the order taken. Commands for different banks run in parallel,
-and the statuses leave in the order the commands were taken. ``upd_cmd_ready`` is low while
-``CTRL.enable`` is 0, during a table clear, while the core is in reset, and when the command queue
-is full. The queue fills when commands arrive faster than the banks finish them or when statuses
-are not taken.
+and the statuses leave in the order the commands were taken. A command goes to its bank once
+every earlier command has gone to its own and that bank has produced the status of its previous
+command. ``upd_cmd_ready`` is high unless ``CTRL.enable`` is 0, a table clear is running, the core
+is in reset, 4 commands taken have not yet gone to their banks, or 16 commands taken have not
+had their statuses leave. The port therefore fills when commands arrive faster than the banks
+finish them or when statuses are not taken, and a command taken always reaches its bank while
+statuses wait at ``upd_sts``.
 
 .. list-table:: Update result (``upd_sts_data[3:0]``)
    :header-rows: 1
@@ -342,8 +349,8 @@ are not taken.
        homeless in the move log.
    * - 7
      - BAD_OPCODE
-     - Opcode 2'b00 or 2'b11. Nothing changed, moves is 0, bit 13 is 0, and the bank field is
-       still the key's bank.
+     - Opcode 2'b00 or 2'b11. No bucket is read. Nothing changed, moves is 0, bit 13 is 0, and the
+       bank field is still the key's bank.
 
 The bank field is the key's bank for all results. Bit 13 is set when a slot of the key's two
 candidate buckets decoded uncorrectable at the start of the command. Slots read later during
@@ -354,8 +361,9 @@ entry of the move log.
 Update algorithm
 ~~~~~~~~~~~~~~~~
 
-The bank computes the key's T0 bucket b0 and T1 bucket b1 from its own matrix copy (registers
-``MAT_*``) and reads both buckets and the move log, exactly as a lookup does. Then:
+For an insert or a delete, the bank computes the key's T0 bucket b0 and T1 bucket b1 from its own
+matrix copy (registers ``MAT_*``) and reads both buckets and the move log, exactly as a lookup does.
+Then:
 
 #. Delete. If the key is in a slot of b0 or b1, that slot is written all zero and the result is
    DELETED. If the key is in a homeless log entry, the entry is freed and the result is DELETED.
@@ -379,9 +387,10 @@ The victim V enters the move log in the same cycle that E overwrites its slot, a
 on E leaves the log in that same write. The bank then reads V's bucket in the other table. If it
 has a free slot (slot 0 first), V is written there, leaves the log, and the result is INSERTED
 with moves = s + 1. Otherwise V becomes the entry in hand of step s + 1. When step 32 has to
-evict, the entry it displaces stays homeless in the log and the result is FAIL_MOVES with moves
-32. An insert that ends INSERTED or FAIL_MOVES with m moves has made m + 1 row writes, so an
-insert makes at most 33. One that ends FAIL_NO_VICTIM at step s has made s row writes.
+evict, the entry it displaces stays homeless in the log, without a read of its other bucket, and
+the result is FAIL_MOVES with moves 32. An insert that ends INSERTED or FAIL_MOVES with m moves
+has made m + 1 row writes, so an insert makes at most 33. One that ends FAIL_NO_VICTIM at step s
+has made s row writes.
 
 An example: key K finds b0 and b1 full, and A sits in slot 0 of T0 bucket b0. Step 0 writes K
 over A, and A enters the log. A's T1 bucket has a free slot 1, and A is written there and leaves
@@ -389,7 +398,8 @@ the log. The status is INSERTED with moves 1, after two row writes.
 
 A row write rewrites the whole bucket from the bank's corrected copy of it, which also repairs
 a corrected error in the other slot. The move log has 8 entries per bank. One
-relocation uses at most one entry at a time. A homeless entry stays until a delete of its key,
+relocation uses at most one entry at a time. Which free entry a command takes is free. A homeless
+entry keeps its entry number until it leaves the log, and it stays until a delete of its key,
 a release by firmware (see `Homeless entries`_), a table clear or a core reset.
 
 Keys, hashes and stored slots
@@ -510,6 +520,11 @@ order (8'h1F, 8'h2F, 8'h37 and so on up to 8'hB5). Check bit j has column 1 << j
 
 A key whose own slot became uncorrectable cannot be found. Its lookups report uncorrectable, a
 delete of it reports NOT_FOUND with bit 13 set, and a new insert stores it in another slot.
+A further error in such a slot, beyond what the code detects, can make its syndrome correctable
+again (an error in check bit 0 or 1 turns 8'h03 into a column), and the key is then found in two
+places. The bank takes the first match in the order T0 slot 0, T0 slot 1, T1 slot 0, T1 slot 1
+and move log. A lookup returns that place's payload, an insert updates that place and a delete
+removes that place alone, so a later lookup finds the other copy until it is deleted too.
 
 Bucket rows and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,7 +567,8 @@ The registers live in the core domain. The management side registers the request
 and a four-phase request and acknowledge pair crosses between the domains through two-flop
 synchronizers. The held request data changes only while both the request level and the
 synchronized acknowledge are low. Without a reset, an access completes within 12 ``mgmt_clk``
-cycles of ``reg_req`` rising, including the return of the previous access's handshake.
+cycles, counted from the first ``mgmt_clk`` edge that samples ``reg_req`` high to the first edge
+that samples ``reg_ack`` high, including the return of the previous access's handshake.
 
 Registers
 ---------
@@ -593,7 +609,7 @@ Reset values are those after a core reset. Addresses are byte addresses.
      - LK0_COUNT
      - RO
      - 0
-     - Requests taken on lookup port 0, wrapping at 2^32.
+     - Requests taken on lookup port 0.
    * - 0x0014
      - LK1_COUNT
      - RO
@@ -662,22 +678,22 @@ are unmapped.
      - CORR_COUNT
      - RO
      - 0
-     - Corrected slots read by lookups and by the engine, wrapping.
+     - Corrected slots read by lookups and by the engine.
    * - 0x0C
      - UNCORR_COUNT
      - RO
      - 0
-     - Uncorrectable slots read by lookups and by the engine, wrapping.
+     - Uncorrectable slots read by lookups and by the engine.
    * - 0x10
      - LOOKUP_COUNT
      - RO
      - 0
-     - Lookups answered by this bank, wrapping.
+     - Lookups answered by this bank.
    * - 0x14
      - HIT_COUNT
      - RO
      - 0
-     - Lookups of this bank with status hit, wrapping.
+     - Lookups of this bank with status hit.
    * - 0x20
      - HL_SELECT
      - WO
@@ -687,7 +703,8 @@ are unmapped.
      - HL_STATUS
      - RO
      - 0
-     - [0] snapshot valid. [3:1] snapshot entry. [4] last release done. [5] last release refused.
+     - [0] snapshot valid. [3:1] entry of the last ``HL_SELECT``. [4] last release done. [5] last
+       release refused.
    * - 0x28
      - HL_DATA0
      - RO
@@ -719,11 +736,11 @@ are unmapped.
      - row 3+i [47:32]
      - [15:0] bits 47:32 of the same row.
 
-Other offsets in a window are unmapped. Counters count from the core reset and are not changed by
-a table clear. A counter read returns its value in one cycle of the access. The corrected and
-uncorrectable counters count slots, not accesses. A lookup and the first read of a command see
-four slots, and each later read of a relocation sees the two slots of one bucket. One access
-can add up to four.
+Other offsets in a window are unmapped. Every counter is 32 bits wide and wraps at 2^32. Counters
+count from the core reset and are not changed by a table clear. A counter read returns its value
+in one cycle of the access. The corrected and uncorrectable counters count slots, not accesses.
+A lookup and the first read of a command see four slots, and each later read of a relocation sees
+the two slots of one bucket. One access can add up to four.
 
 Matrix change, enable and clear
 -------------------------------
@@ -761,7 +778,7 @@ After a core reset the ports become ready within 300 edges after ``rst_n`` rises
 
 A matrix change follows this sequence, for example to rehash after a run of FAIL_MOVES:
 
-#. Write CTRL = 0, then read STATUS until idle (bit 3) is 1.
+#. Write STATUS = 0x300 and CTRL = 0, then read STATUS until idle (bit 3) is 1.
 #. Write the ``HASH_LO`` and ``HASH_HI`` rows.
 #. Write CTRL = 2 to clear, then read STATUS until bit 1 is 0.
 #. Write CTRL = 1 and read STATUS to see that bit 8 stayed 0.
@@ -770,9 +787,9 @@ Homeless entries
 ----------------
 
 A write to ``HL_SELECT`` takes a snapshot of move-log entry e (key and payload). The snapshot is
-valid only if that entry is homeless at the time. ``HL_DATA0`` to ``HL_DATA2`` return the snapshot
-and read 0 while it is not valid. A write to ``HL_RELEASE`` frees the entry when all of these
-hold:
+valid only if that entry is homeless at the time. A later change of the entry leaves the snapshot
+as it was. ``HL_DATA0`` to ``HL_DATA2`` return the snapshot and read 0 while it is not valid. A
+write to ``HL_RELEASE`` frees the entry when all of these hold:
 
 * The snapshot is valid.
 * The entry is still homeless with the same key and payload as the snapshot.
@@ -794,10 +811,11 @@ Error injection
 
 When ``ERR_INJ.arm`` is 1, the next row write of the selected table in this bank by the engine
 inverts bit a, and bit b if enabled, of the selected slot's 96-bit code as written. With a = b
-that one bit is inverted. A bit number above 95 selects nothing. The write clears ``arm``, and the
-other fields keep their values. A row write counts even if the command changes only the other
-slot, since the whole row is rewritten. The writes of a table clear do not take the injection
-and leave it armed.
+that one bit is inverted. A bit number above 95 selects nothing. A selected slot that the write
+keeps as uncorrectable takes no injection and is written with syndrome 8'h03 (see
+`SEC-DED code`_). Either way the write clears ``arm``, and the other fields keep their values. A
+row write counts even if the command changes only the other slot, since the whole row is
+rewritten. The writes of a table clear do not take the injection and leave it armed.
 
 Where requests meet
 -------------------
@@ -820,9 +838,11 @@ found in its bucket or in the move log at all times.
      - Responses in order. The later one never sees an older table than the earlier one.
    * - Lookups of one bank from both ports in one cycle
      - One is issued. The other port issues its oldest pending lookup of another bank instead,
-       if it has one, and otherwise waits a cycle. Priority alternates every cycle, port 0
-       winning on even cycles counted from the end of the core reset. Each port keeps its own
-       order. The order between the ports is free.
+       if it has one, and otherwise waits a cycle. Priority alternates every cycle. When both
+       ports take a lookup of one bank at the same edge, with no other lookup pending and no
+       update holding the bank, port 0's is issued first if that edge is an even number of edges
+       after F1 of the core reset (F2 if the reset lasted to F5, see `Resets`_), and port 1's if
+       odd. Each port keeps its own order. The order between the ports is free.
    * - Lookups of one key on both ports
      - Free order between the ports. Each response is a consistent answer.
    * - Lookup and update of the same key, the lookup taken after the command's status left
@@ -935,12 +955,14 @@ margin over that.
   by then are lost without one.
 * The table clear starts when the reset ends, and the lookup and update ports are not ready until
   it has finished.
-* The core side drops its acknowledge. A register access whose ``reg_ack`` had not come when the
-  reset began is performed after the reset ends and then acknowledged. Because the management
-  side keeps its held request, the core may also have performed it before the reset, or perform
-  once more an access whose ``reg_ack`` came just before. Either way each performance is whole,
-  with the same address and data. After such an access a register holds either its reset value
-  or the written value, and a read returns a value from before or after the reset.
+* The core side drops its acknowledge and takes no register request for 32 ``clk`` cycles after
+  the reset ends. An access that the core acknowledged before the reset therefore finishes on
+  the management side first and is not performed again, and the response registers do not
+  change while the management side may be taking them. An access whose ``reg_ack`` had not come
+  when the reset began gets one ``reg_ack``, and is performed before the reset, after it, or
+  both, each time whole with the same address and data. After such an access a register holds
+  either its reset value or the written value, and a read returns a value from before or after
+  the reset.
 * The management side, the register port and the pass-through are not affected.
 
 ``mgmt_rst_n`` alone:
@@ -958,7 +980,7 @@ margin over that.
 
 Both resets together do both of the above. The order in which they are released is free. A
 register access made after the management reset has ended waits, if the core is still in reset,
-and is performed when the core reset ends. Registers can be read and written while the
+and is performed once the core takes requests again. Registers can be read and written while the
 post-reset clear runs.
 
 Pass-through
