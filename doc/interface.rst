@@ -956,8 +956,8 @@ margin over that.
 * The table clear starts when the reset ends, and the lookup and update ports are not ready until
   it has finished.
 * The core side drops its acknowledge and takes no register request for 32 ``clk`` cycles after
-  the reset ends. An access that the core acknowledged before the reset therefore finishes on
-  the management side first and is not performed again, and the response registers do not
+  the reset ends. An access whose acknowledge the management side saw before it dropped
+  therefore finishes there first and is not performed again, and the response registers do not
   change while the management side may be taking them. An access whose ``reg_ack`` had not come
   when the reset began gets one ``reg_ack``, and is performed before the reset, after it, or
   both, each time whole with the same address and data. After such an access a register holds
