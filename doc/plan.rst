@@ -931,7 +931,8 @@ they stand and checks each response and status against the reference model.
    * - ``+test=ecc``
      - Single-bit errors in data and check bits corrected by lookups and removed by a row rewrite,
        an error in an empty slot, a double-bit error flagged, an insert into that row that keeps it
-       uncorrectable, the lost key inserted again, counters, errors kept to their bank.
+       uncorrectable, an injection aimed at that kept slot with the key updated beside it, looked
+       up and deleted, the lost key inserted again, counters, errors kept to their bank.
    * - ``+test=hash``
      - Matrix writes refused while enabled and while work is outstanding, new matrices broadcast,
        enable refused before the clear, clear, enable and refill. A firmware clear with a homeless
@@ -944,11 +945,12 @@ they stand and checks each response and status against the reference model.
      - Both resets at their minimum lengths from a random start with work offered from the first
        cycle, each reset alone and both together in mid-traffic, a reset in each cycle of a
        register transfer, an access in the first cycle after each reset, a core reset with
-       responses stalled.
+       responses stalled, and a register read cut by a core reset of minimum length falling at
+       every 0.125 ns across the acknowledge.
    * - ``+test=backpressure``
      - A stalled response port that fills its buffer while the other port goes on, a delete against
        buffered answers with the old mapping, a held status port that fills the command queue,
-       random stalls.
+       table clears that end with 3, 10 and 16 statuses held at the status port, random stalls.
    * - ``+test=random``
      - Random traffic against the model, with keys crowded onto a few buckets of one bank so that
        moves, failures, homeless entries and a full log happen under traffic.
