@@ -66,12 +66,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/bled_ipt/floorplan.tcl
-# The band utilization comes from the placed top's global route. At 45% (a 28 um band) it
-# left 1,542 overflows, nearly all horizontal in the band. At 25% (47.8 um) the last overflows
-# stayed in the band's middle, where the answer payloads and read data of all eight banks meet
-# the register core, and the router swung between 5 and 14 of them there for 30 iterations.
-# At 21% (56.2 um) the band had none after 10 iterations and the whole top none after 11.
-export BAND_UTILIZATION = 21
+# The band height came from the placed top's global route and is frozen with the outline
+# (477.09 x 318.06 um). A band sized for 45% utilization (28 um) left 1,542 overflows, nearly
+# all horizontal in the band. At 25% (47.8 um) the last overflows stayed in the band's middle,
+# where the answer payloads and read data of all eight banks meet the register core, and the
+# router swung between 5 and 14 of them there for 30 iterations. At 21% (56.16 um) the band had
+# none after 10 iterations and the whole top none after 11.
+export BAND_HEIGHT = 56.16
 export FOOTPRINT_TCL = $(FLOW_DIR)/bled_ipt/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bled_ipt/macros.tcl
 export MACRO_ROWS_HALO_X = 2

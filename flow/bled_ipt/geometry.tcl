@@ -27,27 +27,25 @@ namespace eval fp {
   set bank_span [expr {4 * $bank_width + 3 * $channel_width}]
 
   # Outline
-  # Once the floorplan exists its die is the reference. Before that, the band between the two
-  # bank rows is sized so that every top cell fits its rows at the band utilization, and never
-  # under 20 um. The die is 1.5 times as wide as tall, and the end columns take what the banks
-  # and channels leave.
+  # Once the floorplan exists its die is the reference. Before that, the die is the outline
+  # frozen with the RTL: the two bank rows around a band of BAND_HEIGHT, 1.5 times as wide as
+  # tall, with the end columns taking what the banks and channels leave. The band does not
+  # follow the top's cell area, because the outline is a limit of the specification.
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
   set die [$block getDieArea]
   if {[$die dx] > 0} {
     set die_width [expr {[$die dx] / double($dbu)}]
     set die_height [expr {[$die dy] / double($dbu)}]
   } else {
-    set cell_area 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-      }
-    }
-    set band_rows [expr {$cell_area / ($::env(BAND_UTILIZATION) / 100.0) / $bank_span}]
-    set band_height [expr {max(20.0, $band_rows + 2 * $::env(MACRO_ROWS_HALO_Y))}]
     # An even number of rows puts VSS rails on both edges, and the grid's south-edge vias are
     # copied from the north edge's (bumps.tcl).
-    set die_height [snap_up [expr {2 * $bank_height + $band_height}] [expr {2 * $row_height}]]
+    set die_height [snap_up [expr {2 * $bank_height + $::env(BAND_HEIGHT)}] [expr {2 * $row_height}]]
     set die_width [snap_up [expr {1.5 * $die_height}] $site_width]
   }
   set band_height [expr {$die_height - 2 * $bank_height}]
