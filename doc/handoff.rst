@@ -5,6 +5,15 @@ Bled-IPT is the NIC's remote-page translation table: a top level ``bled_ipt`` wi
 ``ipt_bank`` partitions on ASAP7, built for a 1.0 GHz core clock and a 100 MHz management clock.
 These notes are for the chip team that places the block.
 
+**The RTL of commit f853cd1 mends three faults of release 1.0**, and the interface
+specification describes the mended design: a table clear waits for the banks alone, with up to
+16 commands held at the update port until their statuses leave, an error injection leaves a
+slot that stays uncorrectable alone, and the core takes no register request for 32 ``clk``
+cycles after a core reset. The mended bank is signed off (run ``ipt_bank_mends``,
+``runs/ipt_bank_mends_signoff.txt``). The mended top is not yet laid out and signed off, so the
+package and the top figures below are those of release 1.0, whose RTL has the three faults, and
+they are not for integration until the mended top replaces them.
+
 **Release 1.0: both levels signed off from one clean build.** ``make signoff`` of commit
 5c23d44 from a clean clone with an empty build folder (``runs/release_1_0.rst``) built both
 levels with the committed one-pass flow and gave SIGNOFF PASS for the bank (run
@@ -248,7 +257,10 @@ Reset             Minimum low time              Ports closed
 The register port is a four-phase handshake on ``mgmt_clk`` (*Bled-IPT interface*, Register port).
 The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which
 is high for exactly one cycle with ``reg_rdata`` and ``reg_err``. An access completes within 12
-``mgmt_clk`` cycles. Inside, the only crossing between the clocks is this handshake: request and
+``mgmt_clk`` cycles. After a core reset the core takes no request for 32 ``clk`` cycles, so that
+an access acknowledged just before the reset is captured on the management side before the read
+data can change, and an access waiting at that time completes about three ``mgmt_clk`` cycles
+later than it otherwise would. Inside, the only crossing between the clocks is this handshake: request and
 acknowledge levels pass two-flop synchronizers, and the held data is sampled only after them.
 The SDC bounds every path between the clocks to one core period and removes its hold check. The
 crossing entries in ``signoff/bled_ipt.toml`` list the two reset synchronizers, the two handshake

@@ -18,21 +18,21 @@ bled_ipt,setup_slack_ns,0.010478
 bled_ipt,synth_cells,26294
 bled_ipt,timed_endpoints,36174
 bled_ipt,wire_length_um,1.07242e+06
-ipt_bank,bench_cycles,41044
+ipt_bank,bench_cycles,40914
 ipt_bank,bench_lookup_latency,11
-ipt_bank,bench_lookups_per_cycle,1.868
+ipt_bank,bench_lookups_per_cycle,1.8679
 ipt_bank,bench_passthrough_latency,2
-ipt_bank,bench_workload_end_ns,38516
-ipt_bank,bench_workload_start_ns,18516
-ipt_bank,cell_area_um2,2823.74
+ipt_bank,bench_workload_end_ns,38381
+ipt_bank,bench_workload_start_ns,18381
+ipt_bank,cell_area_um2,2830.44
 ipt_bank,core_area_um2,10421.1
 ipt_bank,die_area_um2,11342.4
 ipt_bank,excepted_endpoints,0
 ipt_bank,exceptions,2
-ipt_bank,hold_slack_ns,0.009052
+ipt_bank,hold_slack_ns,0.00404
 ipt_bank,period_ns,1
-ipt_bank,power_mw,38.1111
-ipt_bank,setup_slack_ns,0.001159
-ipt_bank,synth_cells,14940
+ipt_bank,power_mw,38.2026
+ipt_bank,setup_slack_ns,0.012723
+ipt_bank,synth_cells,15003
 ipt_bank,timed_endpoints,14932
-ipt_bank,wire_length_um,183362
+ipt_bank,wire_length_um,188755

@@ -8,7 +8,30 @@ up to 32 moves, and a register port on its own clock controls the table. A 576-b
 bus crosses the block in two flop stages. The block is built on ASAP7 with the yield-approved
 cell list at 1.0 GHz.
 
-**Status: release 1.0 (tag `v1.0`, commit 5c23d44), signed off at both levels from one clean
+**Status: the RTL of commit f853cd1 mends three faults of release 1.0; its bank is signed off,
+its top is not yet.** The faults and their mends are in `runs/mends_1_0.rst`: a table clear no
+longer waits for the status port (the update port holds up to 16 commands whose statuses have
+not left, in an order ring), an error injection no longer revives an uncorrectable slot and a key
+found in two places gives the first match whole, and the register core takes no request for 32
+cycles after a core reset, so a short reset cannot reload the read data under the management
+side's capture. Each has a test in the bench that fails on release 1.0 and passes on the mend.
+The bank of `make signoff` of commit f853cd1 gives SIGNOFF PASS with the new bench (run
+`ipt_bank_mends`, 28 checks: setup +12.7 ps at SS, hold +4.0 ps at FF). The top of that build
+came out on a die over the specification's outline, because the floorplan sized the band from
+the larger cell area; the flow now keeps the frozen outline (commit 5f0006b). On that outline the mended top was placed, its clock tree built and
+globally routed with no overflow (setup -22.5 ps at SS on `u_bank7/scan_in[1]` and hold +10.0
+ps on global-route parasitics, as the release's top before its post-route ECO), and its detailed
+routing reached 176 violations after four iterations when it was stopped for the session's end;
+routing, the post-route ECO and the top's sign-off are still to run.
+Until the mended top is signed off, the top figures below are those of release 1.0, whose RTL
+has the three faults. On the RTL, the sustained workload gives 1.8679 lookups per cycle at
+`ROB_DEPTH` 14 and 1.9869 at 24, against release 1.0's 1.868 and 1.9877 (`tests/rob_sweep`), so the figure at depth 24 is
+0.0008 short of the release's. The mended dispatcher finishes the bench's 4,096-key fill 135
+cycles sooner, which moves the workload's start against the ports' alternating priority; the
+same RTL with the start one cycle later gives 1.8599 and 1.9853, so the figure moves by more
+than that with the alignment alone.
+
+**Release 1.0 (tag `v1.0`, commit 5c23d44), signed off at both levels from one clean
 build.** `make signoff` of commit 5c23d44 from a clean clone with an empty build folder
 (`runs/release_1_0.rst`) built both levels with the one-pass flow in 3 hours 56 minutes on this
 machine, with at most 15 threads at once, and ended with status 0: the bank gives SIGNOFF PASS
