@@ -185,3 +185,55 @@ longer stands at the east edge, and ``edge_straps.tcl`` stops detailed routing w
 none there. Fix (commit 5f0006b): the band is the frozen outline's 56.16 um (``BAND_HEIGHT`` in
 ``flow/bled_ipt/config.mk``), so the die is 477.09 x 318.06 um again, and the cells fill 20.6%
 of the band's area against about 19.4% in the release.
+
+Second attempt on the frozen outline (the top's stages run by hand in the same clone, at the
+``Makefile``'s thread counts, on the finished bank): ``top-place`` 738 s from 22:15:01, with the
+die at 477.09 x 318.06 um and the cells filling 20.6% of the band; ``top-clock-tree`` 1,762 s,
+global route with no overflow on any layer (14.8% of the resources used), setup -22.5 ps at SS
+on ``u_bank7/scan_in[1]`` (six endpoints, TNS -26.3 ps) and hold +10.0 ps after its repair, on
+global-route parasitics; ``top-route`` started at 22:56:41 and went from 22,837 violations to
+176 in four iterations, and was stopped at 23:44 to free the cores for the landing checks. The
+mended top's detailed route, post-route ECO, views, sign-off and own checks have not run.
+
+The bank's sign-off of record ran after the build from a checkout of commit 58bb3ac, which adds
+the new bench and the specification to f853cd1 and changes nothing the layout reads:
+``signoff run signoff/ipt_bank.toml --record -j 6`` (run ``ipt_bank_mends``,
+``runs/ipt_bank_mends_signoff.txt``) gives SIGNOFF PASS with 28 checks, ``record`` writing the
+bank's figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (``ipt_bank_release_1_0``)
+     - Mended (``ipt_bank_mends``)
+   * - Setup at SS / TT / FF
+     - +12.6 / +57.3 / +79.4 ps
+     - +12.7 / +54.5 / +75.1 ps
+   * - Hold at SS / TT / FF
+     - +24.2 / +12.9 / +6.2 ps
+     - +31.6 / +17.1 / +4.0 ps
+   * - Port registers from the mean at SS, clock-pin slew at TT
+     - 15.3 ps, 43.8 ps
+     - 24.2 ps, 32.2 ps
+   * - Static drop ``VDD`` / ``VSS``, power
+     - 0.23% / 0.22%, 38.1 mW
+     - 0.28% / 0.20%, 38.2 mW
+   * - Cells synthesized, final
+     - 14,940, 17,247
+     - 15,003, 17,292 (SLVT 6.3%)
+
+Hold at FF is 1 ps short of the plan's aim of +5 ps, with no miss. The mutants check keeps the
+five survivors of release 1.0. Own checks run on the mended design: bank scan shift (4 chains)
+and its broken copy, scan isolation and its broken copy, the bank's audit, the bank's clock
+report (skew 48.1 / 38.2 / 32.8 ps at SS / TT / FF), the four-state reset (496 ``clk`` and 46
+``mgmt_clk`` edges) and the reorder-buffer sweep all pass. The sweep gives 1.8679 at depth 14
+and 1.9869 at depth 24, which is 0.0008 under release 1.0's 1.9877 and so a miss against the
+figure that was to hold. The mended dispatcher ends the bench's fill 135 cycles sooner, which
+moves the workload's start against the ports' alternating priority. A copy of the bench outside
+the repository that starts the workload one cycle later gives 1.8599 and 1.9853 on the same RTL,
+so the alignment alone moves the figure by more than the difference.
+
+Open: the mended top (detailed route, ECO, views, sign-off, flat timing, scan and audit), the
+hand-off package of the mended design, and the depth-24 workload figure.
