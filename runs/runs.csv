@@ -79,5 +79,5 @@ bled_ipt_release_1_0,5c23d44,eco,-0.1,-0.1,-0.2,0,0,
 bled_ipt_release_1_0,5c23d44,eco2,10.5,0.0,10.7,0,0,
 bled_ipt_release_1_0,5c23d44,signoff,10.5,0.0,10.0,0,0,7427
 ipt_bank_mends,f853cd1,signoff,12.7,0.0,4.0,0,0,2830
-bled_ipt_mends_1,f853cd1,floorplan,,,,,,,
+bled_ipt_mends_1,f853cd1,floorplan,,,,,,
 bled_ipt_mends_2,5f0006b,grt,-22.5,-26.3,10.0,0,,
