@@ -5,25 +5,25 @@ Bled-IPT is the NIC's remote-page translation table: a top level ``bled_ipt`` wi
 ``ipt_bank`` partitions on ASAP7, built for a 1.0 GHz core clock and a 100 MHz management clock.
 These notes are for the chip team that places the block.
 
-**The RTL of commit f853cd1 mends three faults of release 1.0**, and the interface
-specification describes the mended design: a table clear waits for the banks alone, with up to
-16 commands held at the update port until their statuses leave, an error injection leaves a
-slot that stays uncorrectable alone, and the core takes no register request for 32 ``clk``
-cycles after a core reset. The mended bank is signed off (run ``ipt_bank_mends``,
-``runs/ipt_bank_mends_signoff.txt``). The mended top is not yet laid out and signed off, so the
-package and the top figures below are those of release 1.0, whose RTL has the three faults, and
-they are not for integration until the mended top replaces them.
-
-**Release 1.0: both levels signed off from one clean build.** ``make signoff`` of commit
-5c23d44 from a clean clone with an empty build folder (``runs/release_1_0.rst``) built both
-levels with the committed one-pass flow and gave SIGNOFF PASS for the bank (run
-``ipt_bank_release_1_0``) and for the top (run ``bled_ipt_release_1_0``), with every project
-check passing. The bank is routed and repaired by one post-route ECO that routes only the nets it
+**The mended design: both levels signed off from one build.** The RTL of commit f853cd1 mends
+three faults of release 1.0, and the interface specification describes the mended design: a
+table clear waits for the banks alone, with up to 16 commands held at the update port until their
+statuses leave, an error injection leaves a slot that stays uncorrectable alone, and the core
+takes no register request for 32 ``clk`` cycles after a core reset. The committed flow's stages
+built both levels from an empty build folder in a clone of commit 3777c55
+(``runs/mends_1_0.rst``, The build of record), and gave SIGNOFF PASS for the bank (run
+``ipt_bank_mends_3``) and for the top (run ``bled_ipt_mends_3``), with every project check
+passing. The bank is routed and repaired by one post-route ECO that routes only the nets it
 changes. The top is placed while the bank routes, on views written from the bank's clock tree,
 and from its clock tree on it is timed against the finished bank's views; one post-route ECO
 script, run a second time when the first pass leaves a miss, closes it. Every figure below names
 the run it comes from. The package was written by ``make handoff`` from that build, and its
-manifest is kept as ``runs/handoff_MANIFEST.txt``.
+manifest is kept as ``runs/handoff_MANIFEST.txt``. The sustained workload at ``ROB_DEPTH`` 24
+gives 1.9869 lookups per cycle, 0.0008 under release 1.0's figure (Open items).
+
+Release 1.0 (commit 5c23d44, tag ``v1.0``) was signed off at both levels from one clean build
+(``runs/release_1_0.rst``); its RTL has the three faults, and its package is not for
+integration.
 
 Package
 -------
@@ -120,7 +120,9 @@ along the edge in um from the south-west corner.
 
 The M7 buses sit over the two centre banks and the M5 controls in the middle channel, as
 ``flow/bled_ipt/pins.tcl`` places them. The spans were read from the abstract LEF of the release
-build's package (``bled_ipt.lef``, run ``bled_ipt_release_1_0``). The bank's 385 signal pins are
+build's package (``bled_ipt.lef``, run ``bled_ipt_release_1_0``); the pin script and the outline
+are unchanged, and the ends of the south and north groups read the same in the final database of
+run ``bled_ipt_mends_3``. The bank's 385 signal pins are
 all on its south edge, on M3 and M5, between 24 and 63 um from its west edge, fixed at their
 shapes in ``flow/ipt_bank/pins.txt``, so the bank's abstract is known before its layout is done.
 
@@ -197,26 +199,26 @@ Clocks
 
 ``clk`` enters at the south centre and ``mgmt_clk`` at the north centre. Both trees are built and
 propagated in the views. The table gives the insertion delay from the clock pin in ps on the
-release build's top, measured by ``make -C flow clock-report LEVEL=bled_ipt`` without the SDC's
-derates (stage ``checks`` of run ``bled_ipt_release_1_0``).
+mended design's top, measured by ``make -C flow clock-report LEVEL=bled_ipt`` without the SDC's
+derates (stage ``checks`` of run ``bled_ipt_mends_3``).
 
 =======================================  =======  =======  =======
 Insertion (ps)                           SS       TT       FF
 =======================================  =======  =======  =======
-``clk`` at top registers, mean           562.9    425.0    345.2
-``clk`` at top registers, min to max     509-718  383-554  311-460
-``clk`` register skew                    208.3    170.6    149.1
-``clk`` at the eight bank clock pins     316.7    244.1    201.8
-``mgmt_clk`` at registers, mean          251.2    177.4    137.8
-Worst slew at a ``clk`` register pin     58.6     49.7     46.9
-Worst slew at a ``clk`` buffer input     274.1    267.6    270.9
+``clk`` at top registers, mean           578.6    436.9    355.2
+``clk`` at top registers, min to max     540-821  406-624  328-513
+``clk`` register skew                    280.8    217.9    184.7
+``clk`` at the eight bank clock pins     340.6    262.1    216.4
+``mgmt_clk`` at registers, mean          257.9    183.4    143.7
+Worst slew at a ``clk`` register pin     59.8     54.8     52.6
+Worst slew at a ``clk`` buffer input     266.6    258.2    259.9
 =======================================  =======  =======  =======
 
 Each bank's clock pin is driven early, by about the bank's own insertion, so that the bank's
 registers and the top's meet across the crossbars. Inside the bank the registers are reached
-247.2 ps after the clock pin at SS, 187.9 ps at TT and 155.4 ps at FF (the bank's clock report in
-the same stage). The bank registers therefore sit 1.0 ps after the top's register mean at SS,
-7.0 ps after it at TT and 12.0 ps at FF.
+256.6 ps after the clock pin at SS, 196.3 ps at TT and 163.4 ps at FF (the bank's clock report in
+the same stage). The bank registers therefore sit 18.6 ps after the top's register mean at SS,
+21.5 ps after it at TT and 24.6 ps at FF.
 
 The top's clock-tree stage builds the tree on the finished bank's views and balances it there
 (``flow/bled_ipt/post_cts.tcl``, ``clock_balance.tcl``): the bank branch gets delay buffers until
@@ -229,14 +231,13 @@ from an earlier clock net nearby, or adding a delay behind its leaf buffer, so t
 clock nets above a branch keep their wires. The port registers are those on the ``func`` mode's
 port paths.
 
-Sign-off (run ``bled_ipt_release_1_0``) puts every one of the 1,622 port registers on ``clk``
-within 39.7 ps of the mean at SS, 36.2 ps at TT and 33.8 ps at FF, against the limit of 50 ps,
-and the worst register clock pin at 49.7 ps at TT, against the limit of 60 ps. Inner clock
-buffers are driven more slowly: the worst, ``clk_leaf_split_77/A``, sees 274.1 ps at SS, under the
-design's 320 ps limit (the SDC sets no separate limit on clock paths). Its net, a level of lookup
-port 0's fourth entry clock, runs from one BUFx8 over about 150 um to three leaf buffers: lookup
-port 0's entry registers stand spread along the band, which is also the cause of the register
-skew of 208.3 ps at SS (see Open items).
+Sign-off (run ``bled_ipt_mends_3``) puts every one of the 1,659 port registers on ``clk``
+within 39.6 ps of the mean at SS, 36.1 ps at TT and 36.4 ps at FF, against the limit of 50 ps,
+and the worst register clock pin at 54.8 ps at TT, against the limit of 60 ps. Inner clock
+buffers are driven more slowly: the worst, ``clk_leaf_split_649/A``, sees 266.6 ps at SS, under
+the design's 320 ps limit (the SDC sets no separate limit on clock paths). The register skew of
+280.8 ps at SS is an open item; which registers make the spread in this build was not traced (in
+release 1.0, at 208.3 ps, it was lookup port 0's entry registers spread along the band).
 
 Resets and the register port
 ----------------------------
@@ -270,14 +271,14 @@ synchronizers and the held data they qualify. The chip needs no constraint of it
 Pass-through
 ------------
 
-The 576-bit bus has two flop stages and no function. In the release build stage 1 stands 8.3 to
-10.0 um from the west edge, and stage 2 460.9 to 463.4 um from it, which is 13.7 to 16.1 um
+The 576-bit bus has two flop stages and no function. In the mended design's build stage 1 stands 8.3
+to 10.0 um from the west edge, and stage 2 461.5 to 463.3 um from it, which is 13.8 to 15.6 um
 inside the east edge (cell origins, read from the final database of run
-``bled_ipt_release_1_0``). Each bit runs east on M6 over both bank rows. The value at
+``bled_ipt_mends_3``). Each bit runs east on M6 over both bank rows. The value at
 ``pt_out_data`` is the value at ``pt_in_data`` two ``clk`` edges earlier, with no reset and no
 clock gate, so the latency holds through either reset. The bench measures it at exactly 2 cycles
 (``FIGURE passthrough_latency``, ``test=passthrough`` in sign-off's bench of run
-``bled_ipt_release_1_0``). In shift mode both stages are on the top's scan chains.
+``bled_ipt_mends_3``). In shift mode both stages are on the top's scan chains.
 
 Power
 -----
@@ -295,25 +296,26 @@ bump given as five points 4 um apart along its strap.
      - Value
      - Run
    * - Power of the top, workload at TT
-     - 201.7 mW, each bank counted at 20.91 mW
-     - ``bled_ipt_release_1_0``
+     - 203.0 mW, each bank counted at 20.91 mW
+     - ``bled_ipt_mends_3``
    * - Power of a bank alone, its own workload at TT
-     - 38.1 mW
-     - ``ipt_bank_release_1_0``
+     - 38.2 mW
+     - ``ipt_bank_mends_3``
    * - ``VDD`` drop, top with banks
      - 1.81% (12.7 mV at ``u_bank2``, 287.7, 65.5 um), limit 2.5%
-     - ``bled_ipt_release_1_0``
+     - ``bled_ipt_mends_3``
    * - ``VSS`` drop, top with banks
      - 1.78% (12.4 mV at ``u_bank2``, 287.5, 65.5 um), limit 2.5%
-     - ``bled_ipt_release_1_0``
+     - ``bled_ipt_mends_3``
    * - Drop inside a bank, ``VDD`` and ``VSS``
-     - 0.23% and 0.22%, limit 0.5%
-     - ``ipt_bank_release_1_0``
+     - 0.28% and 0.20%, limit 0.5%
+     - ``ipt_bank_mends_3``
 
 In the top's analysis each bank draws 20.91 mW: six SRAMs at the specification's 3 mW per macro
 at full read rate, and 2.91 mW of logic from an earlier bank's power run. The bank's own logic
-draws about 3.1 mW on its workload (38.1 mW, of which about 35.0 mW in its SRAMs), so the top's
-figure counts each bank about 0.2 mW low. The drop maps ``runs/bled_ipt_drop_VDD.png`` (run
+drew about 3.1 mW on its workload in release 1.0 (38.1 mW, of which about 35.0 mW in its SRAMs;
+38.2 mW in all in the mended build), so the top's figure counts each bank about 0.2 to 0.3 mW
+low. The drop maps ``runs/bled_ipt_drop_VDD.png`` (run
 ``bled_ipt_signoff_8``) and ``runs/ipt_bank_drop_VDD.png`` (run ``ipt_bank_signoff_5``), with
 their ``VSS`` twins, were drawn on earlier layouts of the same grids.
 
@@ -322,24 +324,24 @@ Cells, scan and clock gating
 
 The audit (``scripts/audit_cells.tcl``), the scan report (``scripts/scan_report.tcl``) and the
 gating report (``scripts/gating_report.tcl``) ran on the final databases of both levels in
-``make handoff`` of the release build (run ``bled_ipt_release_1_0`` and ``ipt_bank_release_1_0``),
+``make handoff`` of the mended design's build (runs ``bled_ipt_mends_3`` and ``ipt_bank_mends_3``),
 and their outputs are in the package.
 
 =======================================  ====================  ====================
 Figure                                   Top                   Bank
 =======================================  ====================  ====================
-Final cells                              41,318 without fill,  17,247 without fill
+Final cells                              44,762 without fill,  17,292 without fill
                                          taps and banks        and taps
 Cells outside the approved list          0                     0
-SLVT share (limit 28%)                   1.7%                  5.5%
-Flops on a scan chain                    7,508 of 7,516        3,428 of 3,428
-Chains (length)                          8 of 927 or 928 on    4 of 857
+SLVT share (limit 28%)                   2.2%                  6.3%
+Flops on a scan chain                    7,784 of 7,792        3,428 of 3,428
+Chains (length)                          8 of 962 or 963 on    4 of 857
                                          ``clk``, 1 of 86 on
                                          ``mgmt_clk``
 Lockup latches                           0                     0
-Registers behind a clock gate            6,040 of 7,516        3,218 of 3,428
+Registers behind a clock gate            6,264 of 7,792        3,218 of 3,428
                                          (80.4%)               (93.9%)
-Ungated with an enable, no reason        93 in 18 groups       78 in 31 groups
+Ungated with an enable, no reason        108 in 19 groups      78 in 31 groups
 =======================================  ====================  ====================
 
 The top's 41 scan ports carry 32 bank chains (``scan_in[4b+k]`` to ``u_bankb/scan_in[k]``) and
@@ -351,11 +353,11 @@ through all 41 chains of the final netlists passes, and a copy with one chain br
 that chain (``make -C flow/bled_ipt scan scan-broken`` in the stage ``checks``); the bank's four
 chains pass the same test and its broken copy fails.
 
-Full clock gating is asked for, and the plan sets no share below it. Of the top's 1,476 ungated
+Full clock gating is asked for, and the plan sets no share below it. Of the top's 1,528 ungated
 registers, 1,152 are the pass-through stages (no valid, so nothing to gate), 8 are synchronizer
-stages and 223 load every cycle. Without the pass-through the top is 94.9% gated. The remaining
-93 top and 78 bank registers have an enable after synthesis but no gate: the reorder-buffer head
-and tail pointers, the update queue pointers, the handshake levels and, in the bank, the
+stages and 260 load every cycle. Without the pass-through the top is 94.3% gated. The remaining
+108 top and 78 bank registers have an enable after synthesis but no gate: the reorder-buffer head
+and tail pointers, the update queue and order-ring pointers, the handshake levels and, in the bank, the
 relocation engine's step and write registers, the error-injection settings and the clear
 address. They are findings, listed by name in the package's gating reports
 (``bled_ipt_gating.txt``, ``ipt_bank_gating.txt``) and counted in ``signoff/pending``.
@@ -363,9 +365,9 @@ address. They are findings, listed by name in the package's gating reports
 Targets and measured results
 ----------------------------
 
-Each figure names the run it was measured in. ``bled_ipt_release_1_0`` and
-``ipt_bank_release_1_0`` are the two levels of the release build; their own checks ran in its
-stage ``checks``.
+Each figure names the run it was measured in. ``bled_ipt_mends_3`` and ``ipt_bank_mends_3``
+are the two levels of the mended design's build of record; their own checks ran in its stage
+``checks``.
 
 .. list-table::
    :header-rows: 1
@@ -376,47 +378,48 @@ stage ``checks``.
      - Measured, run
    * - Sustained lookups per cycle
      - at least 1.8
-     - 1.868 at ``ROB_DEPTH`` 14 (``FIGURE lookups_per_cycle``, sign-off bench of
-       ``bled_ipt_release_1_0``); 1.988 at depth 24 (``tests/rob_sweep``, stage ``checks``)
+     - 1.8679 at ``ROB_DEPTH`` 14 (``FIGURE lookups_per_cycle``, sign-off bench of
+       ``bled_ipt_mends_3``); 1.9869 at depth 24 (``tests/rob_sweep``, stage ``checks``),
+       0.0008 under release 1.0's 1.9877 (Open items)
    * - Lookup latency without contention
      - at most 12 cycles
-     - 11 (sign-off bench of ``bled_ipt_release_1_0``)
+     - 11 (sign-off bench of ``bled_ipt_mends_3``)
    * - Pass-through latency
      - exactly 2 cycles
-     - 2 (sign-off bench of ``bled_ipt_release_1_0``)
+     - 2 (sign-off bench of ``bled_ipt_mends_3``)
    * - Top outline
      - rectangular, 1.5:1
-     - 477.09 x 318.06 um (``bled_ipt_release_1_0``)
+     - 477.09 x 318.06 um (``bled_ipt_mends_3``)
    * - Channels between partitions
      - at most 12 um
      - 11.98 um (``bled_ipt_grt_1``; the floorplan has not changed since)
    * - Setup at 1.0 GHz, SS
      - WNS 0
-     - bank +12.6 ps (``ipt_bank_release_1_0``); top +10.5 ps (``bled_ipt_release_1_0``);
-       flat +8.5 ps (stage ``checks``)
+     - bank +12.7 ps (``ipt_bank_mends_3``); top +9.8 ps (``bled_ipt_mends_3``);
+       flat +6.1 ps (stage ``checks``)
    * - Hold, FF
      - WNS 0
-     - bank +6.2 ps; top +10.1 ps at FF, +10.8 ps at TT, +10.0 ps at SS
-       (``bled_ipt_release_1_0``); flat +10.1 ps at FF, +8.1 ps at SS
+     - bank +4.0 ps; top +6.1 ps at FF, +11.6 ps at TT, +22.3 ps at SS
+       (``bled_ipt_mends_3``); flat +9.1 ps at FF, +21.4 ps at SS
    * - Port-register skew, SS
      - at most 50 ps
-     - bank 15.3 ps; top 39.7 ps (``bled_ipt_release_1_0``)
+     - bank 24.2 ps; top 39.6 ps (``bled_ipt_mends_3``)
    * - Register clock-pin slew, TT
      - at most 60 ps
-     - bank 43.8 ps; top 49.7 ps (``bled_ipt_release_1_0``)
+     - bank 32.2 ps; top 54.8 ps (``bled_ipt_mends_3``)
    * - Cells outside the list, SLVT share
      - 0, at most 28%
-     - 0 and 0; bank 5.5%, top 1.7% (package audits)
+     - 0 and 0; bank 6.3%, top 2.2% (package audits)
    * - Static drop
      - 0.5% bank, 2.5% top
-     - bank 0.23% and 0.22%; top 1.81% and 1.78% (``bled_ipt_release_1_0``)
+     - bank 0.28% and 0.20%; top 1.81% and 1.78% (``bled_ipt_mends_3``)
    * - Detailed-route violations, top
      - 0
-     - 0, and routing, LVS and DRC pass (``bled_ipt_release_1_0``)
+     - 0, and routing, LVS and DRC pass (``bled_ipt_mends_3``)
    * - Full sign-off
      - SIGNOFF PASS
-     - bank SIGNOFF PASS (``ipt_bank_release_1_0``); top SIGNOFF PASS
-       (``bled_ipt_release_1_0``)
+     - bank SIGNOFF PASS (``ipt_bank_mends_3``); top SIGNOFF PASS
+       (``bled_ipt_mends_3``)
 
 Known limits of the views
 -------------------------
@@ -427,12 +430,13 @@ Known limits of the views
   with ``scan_en`` free, and the top's with ``scan_en`` at 0 but without the cut, while the scan
   cells' SI arcs do not depend on ``scan_en``. A chip that reads the views without cutting the
   scan ports will see setup misses on them that do not exist in function.
-* A Liberty view leaves out every path inside its level. On the release build, flat timing
-  across both levels (``make -C flow flat-timing``) read setup 2.0 ps worse at SS than the top's
-  sign-off on the bank's views (+8.5 against +10.5 ps) and hold 1.9 ps worse at SS (+8.1
-  against +10.0 ps); at FF both read +10.1 ps.
-* The top's views give ``clk`` a clock-tree path of 484 to 764 ps at SS, 367 to 589 ps at TT and
-  299 to 488 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the package's
+* A Liberty view leaves out every path inside its level. On the mended design's build, flat
+  timing across both levels (``make -C flow flat-timing``, stage ``checks``) read setup 3.7 ps
+  worse at SS than the top's sign-off on the bank's views (+6.1 against +9.8 ps) and hold 0.9 ps
+  worse at SS (+21.4 against +22.3 ps); at FF flat timing read hold +9.1 ps, where the top's
+  sign-off read +8.6 ps in func and +6.1 ps in shift.
+* The top's views give ``clk`` a clock-tree path of 517 to 863 ps at SS, 391 to 657 ps at TT and
+  317 to 539 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the package's
   views).
 * ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain input pins. The view check matches
   supplies by name only.
@@ -443,8 +447,8 @@ Known limits of the views
 Open items
 ----------
 
-These misses of the release build matter most for the chip; ``signoff/pending`` lists them with
-their causes.
+These items of the mended design's build matter most for the chip; ``signoff/pending`` lists
+them with their causes.
 
 .. list-table::
    :header-rows: 1
@@ -453,16 +457,21 @@ their causes.
    * - Item
      - State
    * - Top register skew and hold buffers
-     - Register skew is 208.3 ps at SS: lookup port 0's reorder-entry registers are spread
-       along the band, and one BUFx8 drives about 150 um of one entry's clock, whose buffer
-       inputs see up to 274.1 ps of slew at SS (within the design's 320 ps). About 4,900 hold
-       buffers, against the plan's 1,500, most on the pass-through stage 1 inputs and on scan
-       hops between branches.
+     - Register skew is 280.8 ps at SS (208.3 ps in release 1.0, where lookup port 0's
+       reorder-entry registers spread along the band; the spread of the mended build was not
+       traced). Clock buffer inputs see up to 266.6 ps of slew at SS (within the design's 320
+       ps). 5,597 hold buffers, against the plan's 1,500, most on the pass-through stage 1
+       inputs and on scan hops between branches.
    * - Top signal slew
-     - No pin over 0.32 ns; the worst is ``pass_repeater_12415/A`` at 299.2 ps at SS
-       (``bled_ipt_release_1_0``).
+     - No pin over 0.32 ns; the worst is ``pass_repeater_12412/A`` at 299.5 ps at SS
+       (``bled_ipt_mends_3``).
    * - Clock gating
-     - 93 top and 78 bank registers have an enable but no gate.
+     - 108 top and 78 bank registers have an enable but no gate.
+   * - Sustained workload at ``ROB_DEPTH`` 24
+     - 1.9869 lookups per cycle, 0.0008 under release 1.0's 1.9877: the mended update port ends
+       the bench's fill sooner, which moves the workload's start against the ports' alternating
+       priority. At ``ROB_DEPTH`` 14, the depth built, the figure is 1.8679 (release 1.0:
+       1.868).
 
 Rebuilding
 ----------

@@ -4,8 +4,9 @@ Three faults of release 1.0, their mends and the layout that carries them
 Release 1.0 (commit 5c23d44) had three faults against the interface specification. Each is
 mended in the RTL of commit f853cd1, each has a test in the project's bench that fails on the
 release and passes on the mend, and the mended design is laid out again by the committed flow
-from a clean clone (``make signoff``, below). No ECO script or metal patch was written for the
-mends, so nothing of the kind stays outside the flow.
+from an empty build folder (the stages of ``make signoff``; The build of record, below), with
+SIGNOFF PASS at both levels. No ECO script or metal patch was written for the mends, so nothing
+of the kind stays outside the flow.
 
 A table clear that waited for the status port
 ---------------------------------------------
@@ -193,7 +194,7 @@ global route with no overflow on any layer (14.8% of the resources used), setup 
 on ``u_bank7/scan_in[1]`` (six endpoints, TNS -26.3 ps) and hold +10.0 ps after its repair, on
 global-route parasitics; ``top-route`` started at 22:56:41 and went from 22,837 violations to
 176 in four iterations, and was stopped at 23:44 to free the cores for the landing checks. The
-mended top's detailed route, post-route ECO, views, sign-off and own checks have not run.
+second attempt ended there; the build of record below repeats these stages.
 
 The bank's sign-off of record ran after the build from a checkout of commit 58bb3ac, which adds
 the new bench and the specification to f853cd1 and changes nothing the layout reads:
@@ -235,5 +236,161 @@ moves the workload's start against the ports' alternating priority. A copy of th
 the repository that starts the workload one cycle later gives 1.8599 and 1.9853 on the same RTL,
 so the alignment alone moves the figure by more than the difference.
 
-Open: the mended top (detailed route, ECO, views, sign-off, flat timing, scan and audit), the
-hand-off package of the mended design, and the depth-24 workload figure.
+The build of record
+-------------------
+
+The build folder of the first two attempts was lost when the machine was replaced during a
+later restart of the top's routing, so both levels were built again by the committed flow from an empty build folder, in a
+clean clone of commit 3777c55 (the flow of 5f0006b, the RTL of f853cd1). The stages are those of
+the root ``Makefile``'s ``signoff`` target, with the same commands and thread counts, run by a
+script outside the repository that adds ``--record`` to the top's sign-off, since the top's
+figures in ``runs/signoff.csv`` were release 1.0's (``build/schedule.csv`` of that clone, from
+03:32 on 2026-12-29). The bank part of the run is named ``ipt_bank_mends_3`` and the top part
+``bled_ipt_mends_3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 12 12 45
+
+   * - Stage
+     - Threads
+     - Start
+     - Wall time
+     - Result
+   * - ``bank-clock-tree``
+     - 6
+     - 03:32:39
+     - 568 s
+     - bank to its clock tree, early views
+   * - ``top-place``
+     - 1
+     - 03:42:07
+     - 951 s
+     - top placed on the early views: die 477.09 x 318.06 um, band 56.16 um, 20.6% of the
+       band in cells
+   * - ``bank``
+     - 14
+     - 03:42:07
+     - 8,344 s
+     - bank routed (17 violations held for three iterations, cleared later), its one-round ECO
+       (7 violations held, cleared), views, scan shift and audit, all passing
+   * - ``bank-signoff``
+     - 6
+     - 06:01:11
+     - 1,998 s
+     - SIGNOFF PASS, 29 checks, ``record`` comparing against the bank's figures of run
+       ``ipt_bank_mends`` and passing
+   * - ``top-clock-tree``
+     - 8
+     - 06:01:11
+     - 2,004 s
+     - clock tree, repair and global route with no overflow; setup -22.5 ps at SS on
+       ``u_bank7/scan_in[1]``, hold +10.0 ps, on global-route parasitics, as in the second
+       attempt
+   * - ``top-route``
+     - 14
+     - 06:34:35
+     - 3,354 s
+     - detailed route: 22,837, 6,299, 4,475, 176, 6 and 0 violations
+   * - ``top-finish``
+     - 8
+     - 07:30:29
+     - 105 s
+     - final database, GDS merged with the bank's
+   * - ``top-eco``
+     - 14
+     - 07:32:14
+     - 4,467 s
+     - two passes of ``flow/bled_ipt/route_eco.tcl``, each routed to 0 violations (below)
+   * - ``top-views``
+     - 8
+     - 08:46:41
+     - 132 s
+     - the top's views, one corner a session
+   * - ``top-signoff``
+     - 9
+     - 08:48:53
+     - 3,164 s
+     - SIGNOFF PASS, 29 checks, ``record`` writing the top's figures
+   * - ``checks``
+     - 6
+     - 08:48:53
+     - 2,754 s
+     - every project check passing (``runs/mends_3_checks.txt``)
+
+The top's post-route ECO (``build/logs/top-eco.log``) read setup -49.2 ps (TNS -2,307.3 ps) and
+hold -5.6 ps at SS, hold -14.3 ps at FF and 15 slew misses before its first pass. The first pass
+split 13 slow clock leaves, moved port register branches (port registers at most 38.2 ps from
+the register mean of 606.4 ps on its estimates), added 43 line buffers on long wires, routed two
+input wires over the bank row again, repaired setup and hold, destroyed the wires of the 1,611
+nets it changed or moved and routed them to 0 violations: setup +2.3 ps at SS, hold -14.4 ps at
+FF and 3 slew misses, 4 misses in all. The second pass, which the flow runs when the first leaves a
+miss, split 15 slow leaves, added 3 line buffers, changed 313 nets and routed them to 0
+violations: setup +9.8 ps at SS, hold +9.1 ps at FF, no slew miss, 0 misses left, with the 1,659
+port registers within 37.3 and 39.1 ps of the register mean. Release 1.0's passes ended at -0.1
+and then +10.5 ps.
+
+Sign-off of the top (``signoff run signoff/bled_ipt.toml --record -j 9``, run
+``bled_ipt_mends_3``, ``runs/bled_ipt_mends_3_signoff.txt``): SIGNOFF PASS with 29 checks, among
+them slack, clocks, electrical, routing, LVS, DRC, IR, power, equivalence, the bench, coverage and
+the mutants; ``record`` wrote the top's figures to ``runs/signoff.csv`` in place of release
+1.0's, so it was not compared in this run. Setup at SS is 0.2 ps under the plan's aim of +10 ps,
+with no miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (``bled_ipt_release_1_0``)
+     - Mended (``bled_ipt_mends_3``)
+   * - Setup at SS / TT / FF (func)
+     - +10.5 / +193.9 / +264.5 ps
+     - +9.8 / +175.8 / +249.1 ps
+   * - Worst setup path
+     - ``u_lookup0`` entry into ``u_scheduler0.oldest_bank``
+     - ``u_lookup0.g_entry[2].bank[1]`` into ``u_scheduler0.oldest_bank[5]``
+   * - Hold at SS / TT / FF, func and shift
+     - +10.0 / +10.8 / +10.1 ps
+     - +22.3 / +11.6 / +6.1 ps (func alone +22.3 / +14.9 / +8.6 ps)
+   * - Port registers from the mean at SS / TT / FF, clock-pin slew at TT
+     - 39.7 / 36.2 / 33.8 ps, 49.7 ps
+     - 39.6 / 36.1 / 36.4 ps, 54.8 ps
+   * - Worst slew, capacitance
+     - no pin over a limit
+     - 299.5 ps at ``pass_repeater_12412/A`` (limit 320 ps), 16.0 fF (limit 23.04 fF)
+   * - Static drop ``VDD`` / ``VSS``
+     - 1.81% / 1.78%
+     - 1.81% / 1.78% at ``u_bank2``
+   * - Power, workload at TT
+     - 201.7 mW
+     - 203.0 mW
+   * - Cells synthesized, cell area, wire length
+     - 26,294, 7,416 um2, 1.0724e6 um
+     - 28,205, 7,991 um2, 1.1138e6 um
+   * - Sustained workload, ``ROB_DEPTH`` 14; latencies
+     - 1.868; 11 and 2
+     - 1.8679; 11 and 2
+
+The top grew with the order ring: 7,792 registers against 7,516, 44,762 final cells against
+41,318 (fill, taps and the banks not counted), of them 5,597 hold buffers against about 4,900.
+Register skew at SS rose from 208.3 to 280.8 ps (clock report, stage ``checks``, registers from
+539.7 to 820.5 ps); which registers make the spread in this build was not traced. These stay open in ``signoff/pending``, with the 108 registers
+in 19 groups of the top that load under an enable without a clock gate (93 in 18 in release 1.0;
+the order ring's head and tail pointers among them, ``runs/bled_ipt_mends_3_gating.txt``).
+
+Own checks on this build (stage ``checks``, ``runs/mends_3_checks.txt``): scan shift through the
+bank's 4 chains of 857 flops and all 41 chains of the top (the banks' 32, 8 of 962 or 963 flops
+and one of 86), and the broken copies failing at each level; scan isolation and its broken copy; the top's audit
+(44,762 cells, none outside the list, SLVT 2.2%); clock reports of both levels; flat timing across
+both levels in func and shift at SS, TT and FF (setup +6.1 / +163.3 / +230.3 ps, hold +21.4 / +16.5
+/ +9.1 ps in func); the four-state reset (496 ``clk`` and 46 ``mgmt_clk`` edges); and the
+reorder-buffer sweep (1.8679 at depth 14 and 1.9869 at depth 24, with the backpressure run passing
+at both). ``make handoff`` on the build wrote the package again (36 files, both audits and view
+checks passing, broken view copies failing; ``runs/handoff_MANIFEST.txt``). On the same build,
+``make -C flow/bled_ipt route-picture`` drew ``runs/bled_ipt_route.png`` and ``make -C flow
+port-paths`` wrote ``runs/bled_ipt_mends_3_port_paths.txt`` (``upd_cmd_data`` into
+``u_update.port_key`` at +279.4 ps at SS).
+
+The figure at depth 24 stays 0.0008 under release 1.0's 1.9877, for the reason given above; it
+rounds to 1.987 against the 1.988 that was to hold, and is a listed miss.

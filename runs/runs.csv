@@ -81,3 +81,8 @@ bled_ipt_release_1_0,5c23d44,signoff,10.5,0.0,10.0,0,0,7427
 ipt_bank_mends,f853cd1,signoff,12.7,0.0,4.0,0,0,2830
 bled_ipt_mends_1,f853cd1,floorplan,,,,,,
 bled_ipt_mends_2,5f0006b,grt,-22.5,-26.3,10.0,0,,
+ipt_bank_mends_3,3777c55,signoff,12.7,0.0,4.0,0,0,2830
+bled_ipt_mends_3,3777c55,grt,-22.5,-26.3,10.0,0,,
+bled_ipt_mends_3,3777c55,eco,2.3,0.0,-14.4,0,0,
+bled_ipt_mends_3,3777c55,eco2,9.8,0.0,9.1,0,0,
+bled_ipt_mends_3,3777c55,signoff,9.8,0.0,6.1,0,0,7991

@@ -1,23 +1,23 @@
 name,figure,value
-bled_ipt,bench_cycles,41044
+bled_ipt,bench_cycles,40914
 bled_ipt,bench_lookup_latency,11
-bled_ipt,bench_lookups_per_cycle,1.868
+bled_ipt,bench_lookups_per_cycle,1.8679
 bled_ipt,bench_passthrough_latency,2
-bled_ipt,bench_workload_end_ns,38516
-bled_ipt,bench_workload_start_ns,18516
-bled_ipt,cell_area_um2,7416.23
+bled_ipt,bench_workload_end_ns,38381
+bled_ipt,bench_workload_start_ns,18381
+bled_ipt,cell_area_um2,7991.46
 bled_ipt,core_area_um2,151743
 bled_ipt,die_area_um2,151743
 bled_ipt,excepted_endpoints,438
 bled_ipt,exceptions,14
-bled_ipt,hold_slack_ns,0.010021
+bled_ipt,hold_slack_ns,0.006137
 bled_ipt,max_delays_ns,11
 bled_ipt,period_ns,1
-bled_ipt,power_mw,201.673
-bled_ipt,setup_slack_ns,0.010478
-bled_ipt,synth_cells,26294
-bled_ipt,timed_endpoints,36174
-bled_ipt,wire_length_um,1.07242e+06
+bled_ipt,power_mw,202.959
+bled_ipt,setup_slack_ns,0.009768
+bled_ipt,synth_cells,28205
+bled_ipt,timed_endpoints,37326
+bled_ipt,wire_length_um,1.11379e+06
 ipt_bank,bench_cycles,40914
 ipt_bank,bench_lookup_latency,11
 ipt_bank,bench_lookups_per_cycle,1.8679
