@@ -936,9 +936,12 @@ they stand and checks each response and status against the reference model.
    * - ``+test=hash``
      - Matrix writes refused while enabled and while work is outstanding, new matrices broadcast,
        enable refused before the clear, clear, enable and refill. A firmware clear with a homeless
-       entry and inserts running, and updates offered during the clear.
+       entry and inserts running, and updates offered during the clear. Then the complement of the
+       random matrix, with four 32-move inserts on one bucket pair of every bank, so that every key
+       bit meets every bucket bit of each bank's relocation hash under one of the two matrices.
    * - ``+test=registers``
-     - Reset values, ignored address bits, writes to read-only registers, unmapped addresses, CTRL,
+     - Reset values (``STATUS`` read in full during the clear after reset, both halves of every
+       matrix row), ignored address bits, writes to read-only registers, unmapped addresses, CTRL,
        HASH rows, sticky STATUS bits, bank windows, counters after known traffic, accesses across
        the crossing under traffic.
    * - ``+test=resets``
@@ -962,7 +965,8 @@ they stand and checks each response and status against the reference model.
    * - Model or script
      - Covers
    * - Reference model ``ipt_reference``
-     - Expected response, status and register value for each bench check.
+     - Expected response, status and register value for each bench check. Its matrix rows after
+       reset are its own copy of the interface's table, not the design's package.
    * - Murphi models of the messages and of the bank pipeline
      - Where each key lives between buckets and log, no lost or doubled key, the hold and drain
        rule cycle by cycle with the lookup that arrives a cycle after ``hold`` rises, a clear
@@ -1013,6 +1017,29 @@ them can be seen at the top's ports in a run of practical length, so each stays 
 The hash run also checks that a clear drops every bank's homeless snapshot (status, data
 registers and a refused release). Seen to fail with a snapshot that ignores the clear, it does
 not catch any of the four.
+
+Two faults outside the draw, each applied to a copy of the frozen RTL at the line named and
+simulated with all twelve runs of the top's bench, fail these runs:
+
+.. list-table:: Faults outside the draw
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Runs that fail, and the check
+   * - ``ipt_register_core.sv`` line 247: the core reset sets ``clear_needed``
+     - ``+test=registers`` alone: ``STATUS`` read during the clear after reset is 0x7, not its
+       reset value 0x3. The other eleven runs pass, since the flag drops when that clear ends.
+   * - ``ipt_pkg.sv`` line 119: bit 0 of matrix row 0's reset value inverted
+     - All twelve. ``+test=registers`` and ``+test=power_up`` on ``HASH_LO[0]`` after reset, the
+       others on the bank field of the first statuses.
+
+The reference model takes the matrix rows after reset from its own copy of the interface's table.
+It and the bench still take widths, field positions, opcodes, result codes, register offsets,
+``ID_VALUE`` and the Hsiao columns from the design's package ``ipt_pkg``. A wrong value among
+these moves the bench's expected value along with the design's, and only a check that states the
+interface's value as a literal can see it. Which of these constants have such a check has not been
+worked through.
 
 RTL freeze
 ----------

@@ -13,6 +13,17 @@ package ipt_reference;
   // syndrome then has even weight and decodes as uncorrectable again.
   localparam logic [CHECK_W-1:0] UNCORRECTABLE_MARK = 8'b0000_0011;
 
+  // Matrix rows after reset, as the interface's table HASH_ROW_RESET gives them.
+  // The model keeps its own copy rather than the design's package, so that a
+  // wrong reset row in the design shows at the ports.
+  localparam logic [KEY_W-1:0] RESET_MATRIX [HASH_ROWS] = '{
+    48'hF5D1_1D50_750F, 48'hDB3B_6486_A929, 48'hC22A_FC34_E72C,
+    48'h9A16_7E63_5BF8, 48'h4694_842A_C221, 48'h501A_07DE_3D91, 48'hAE4E_DBB0_32DD,
+    48'h849F_BDD8_9F1E, 48'h00F6_2B72_E3BB, 48'hDDE5_8FE1_4EE0, 48'h3480_0000_F66A,
+    48'hDEA9_1521_AB2A, 48'h3B13_F99A_4911, 48'hFA70_B8C4_1C42, 48'h4E4C_B2F6_F30E,
+    48'h4DBD_E76A_23D6, 48'h3421_80CA_CA22, 48'hCCB7_F7E8_83BF, 48'h998D_A382_E8C3
+  };
+
   typedef enum logic [1:0] {
     ECC_CLEAN,
     ECC_CORRECTED,
@@ -161,11 +172,11 @@ package ipt_reference;
     // Core reset, including the table clear that follows it
     function void reset();
       for (int r = 0; r < HASH_ROWS; r++) begin
-        hash_rows[r] = hash_row_reset(r);
+        hash_rows[r] = RESET_MATRIX[r];
       end
       for (int b = 0; b < BANKS; b++) begin
         for (int i = 0; i < BANK_MATRIX_ROWS; i++) begin
-          bank_rows[b * BANK_MATRIX_ROWS + i] = hash_row_reset(BANK_W + i);
+          bank_rows[b * BANK_MATRIX_ROWS + i] = RESET_MATRIX[BANK_W + i];
         end
         error_inject[b] = '0;
         snapshot_entry[b] = '0;

@@ -386,7 +386,7 @@ module bled_ipt_tb;
     lookups_since_reset[1] = 0;
     model.reset();
     for (int r = 0; r < HASH_ROWS; r++) begin
-      rows[r] = hash_row_reset(r);
+      rows[r] = RESET_MATRIX[r];
     end
   endfunction
 
@@ -1051,7 +1051,7 @@ module bled_ipt_tb;
     traces[0] = new();
     traces[1] = new();
     for (int r = 0; r < HASH_ROWS; r++) begin
-      rows[r] = hash_row_reset(r);
+      rows[r] = RESET_MATRIX[r];
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));

@@ -1178,6 +1178,37 @@
     end
     drain(20000, "lookups after the chains");
     check_counters("after the firmware clear");
+
+    // The complement of the matrix: each row bit that was 0 is now 1, so under
+    // one of the two matrices every key bit reaches every bucket bit of each
+    // bank's relocation hash. A bucket pair in every bank then takes four long
+    // inserts, which move eight keys many times between both tables.
+    write_reg(REG_CTRL, 32'h0);
+    expect_ports_closed = 1;
+    wait_status(32'h8, 32'h8, 400, "idle before the complement matrix");
+    for (int r = 0; r < HASH_ROWS; r++) begin
+      rows[r] = ~new_rows[r];
+      write_reg(hash_address(r, 0), rows[r][31:0]);
+      write_reg(hash_address(r, 1), 32'(rows[r][47:32]));
+    end
+    write_reg(REG_CTRL, 32'h2);
+    wait_status(32'h6, 32'h0, 400, "clear after the complement matrix");
+    expect_ports_closed = 0;
+    write_reg(REG_CTRL, 32'h1);
+    check_reg(REG_STATUS, 32'h30f, "enabled with the complement matrix");
+    wait_ports_ready();
+    for (int b = 0; b < BANKS; b++) begin
+      added.delete();
+      start_cycle(b, cycle_x[b], cycle_y[b], added);
+      for (int i = 0; i < 4; i++) begin
+        added.push_back(key_at(b, cycle_x[b], cycle_y[b]));
+        insert_expect(added[$], random_payload(), RES_FAIL_MOVES, 32, "long insert under the complement matrix");
+      end
+      lookup_list(added);
+      drain(20000, "lookups under the complement matrix");
+      check_log(b, "under the complement matrix");
+    end
+    check_counters("under the complement matrix");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1206,8 +1237,8 @@
     @(negedge clk);
     rst_n = 1;
     read_reg(REG_STATUS, data);
-    check(data[STATUS_CLEAR_BUSY] && data[STATUS_ENABLED] && !data[STATUS_IDLE],
-          $sformatf("STATUS %h during the clear after reset", data));
+    check(data == 32'h0000_0003,
+          $sformatf("STATUS %h during the clear after reset, expected its reset value 0x3 (no clear needed)", data));
     read_reg(bank_address(4, BANK_STATUS), data);
     check(data == 32'h0002_0000, $sformatf("BANK_STATUS %h during the clear after reset", data));
     wait_ports_ready();
@@ -1220,9 +1251,7 @@
     check_reg(REG_STATUS, '1, "all bits");
     check_reg(REG_CONFIG);
     check_counters("after reset", random_below(BANKS));
-    // (every status's bank field and every move already depend on the
-    // reset matrix, so a few rows are enough here)
-    for (int r = 0; r < HASH_ROWS; r += 6) begin
+    for (int r = 0; r < HASH_ROWS; r++) begin
       check_reg(hash_address(r, 0));
       check_reg(hash_address(r, 1));
     end
