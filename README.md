@@ -31,6 +31,14 @@ sooner, which moves the workload's start against the ports' alternating priority
 with the start one cycle later gives 1.8599 and 1.9853, so the figure moves by more than that
 with the alignment alone. The mended design is not yet tagged as a release.
 
+The bench changed after that build (commit 63c022e): the registers run compares `STATUS` during
+the clear after reset with its reset value and reads every matrix row after reset, the reference
+model keeps its own copy of the interface's reset matrix, and the hash run ends with the
+complement of its random matrix and long inserts in every bank. `signoff run --only
+lock,design,bench,coverage,mutants` passes with it at both levels (runs `bled_ipt_fn_4` and
+`ipt_bank_fn_4`, `runs/fn_4_checks.txt`); the sign-off of record ran the bench of commit 3777c55,
+and the present bench has not been run on the final netlists (`gatesim`).
+
 **Release 1.0 (tag `v1.0`, commit 5c23d44), signed off at both levels from one clean
 build.** `make signoff` of commit 5c23d44 from a clean clone with an empty build folder
 (`runs/release_1_0.rst`) built both levels with the one-pass flow in 3 hours 56 minutes on this
@@ -84,8 +92,8 @@ timing and power are estimates.
 | Lookup latency without contention | at most 12 cycles | 11 | 3777c55, run `bled_ipt_mends_3` (bench `test=latency`) |
 | Pass-through latency | exactly 2 cycles | 2 | 3777c55, run `bled_ipt_mends_3` (bench `test=passthrough`) |
 | `ROB_DEPTH` | 14 to 24, nearest the top's size | 14 | 40772f4 |
-| Coverage, top bench | 90% of lines and branches | 100% and 100% (978 lines, 391 branches) | 3777c55, run `bled_ipt_mends_3` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% | 3777c55, run `bled_ipt_mends_3` |
+| Coverage, top bench | 90% of lines and branches | 100% and 100% (978 lines, 391 branches), with the bench of the sign-off of record and again with the present bench | 3777c55, run `bled_ipt_mends_3`; 63c022e, run `bled_ipt_fn_4` (`runs/fn_4_checks.txt`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100%, the same four survivors with both benches (bank draw with the present bench: 90% and 90%) | 3777c55, run `bled_ipt_mends_3`; 63c022e, runs `bled_ipt_fn_4` and `ipt_bank_fn_4` (`runs/fn_4_checks.txt`) |
 | Bank cells | about 15,000 synthesized and 18,000 placed (planned, measured; sheet's estimate 22,000; ceiling 44,000) | 15,003 synthesized, 17,292 final with fill excluded | 3777c55, run `ipt_bank_mends_3` and the audit of its `bank` stage |
 | Top cells | about 26,500 synthesized (planned at ROB_DEPTH 14, since each reorder entry keeps its request and its answer; sheet's estimate 17,000; ceiling 34,000) | 28,205 synthesized (1,911 more than release 1.0, most of them the update port's order ring), 44,762 placed after the post-route ECO (5,597 hold buffers; fill, taps and the banks not counted) | 3777c55, run `bled_ipt_mends_3` (sign-off `size`) and its stage `checks` (audit) |
 | Bank utilization at start, outline | 52%, at most 11,400 um2 | 52.2% (die 86.62 x 130.95 um, 11,343 um2) | 9d9da36, run `ipt_bank_route_4` |
